@@ -79,7 +79,9 @@ crossing n are sampled at that edge.
 and low otherwise, with the same timing as ``trigger``. The top keeps a
 phase register that holds the phase of the current cycle. At every edge it
 loads 1 when ``crossing_sync`` was high in the cycle that the edge ends, and
-otherwise counts 0, 1, 2, 0. A pulse seen while the register does not hold
+otherwise counts 0, 1, 2, 0. The core reset sets it to 2, so that the first
+edge after the reset ends starts phase 0, and the crossing counter and the
+counter E (section 5.4) count that edge. A pulse seen while the register does not hold
 phase 0 is out of step. The register then follows the pulse, and the
 SYNC_ERRORS counter counts it, except for the first pulse after a core reset,
 which only aligns the register. Without pulses the register keeps counting.
@@ -332,8 +334,9 @@ aligned word is
 
     a(m) = {s(m), s(m-1)}[15-k : 8-k]
 
-so that rotation 0 takes the sample as it is and rotation k takes its upper
-8-k bits with the k upper bits of the previous sample below them. The
+so that rotation 0 takes the sample as it is, and rotation k places the
+sample's lower 8-k bits in the upper bits of the word, with the previous
+sample's upper k bits below them. The
 aligned word is then delayed by the lane's delay setting D (0 to 7
 crossings). A lane whose word of crossing n arrives D crossings before
 phase 0 of crossing n+2 is set to delay D, so that every lane's word of
@@ -478,7 +481,9 @@ Code  Status
 0x03  unmapped or read-only address; nothing written, reads 0x00
 ====  ==========================================================
 
-The master sets the status word to 0x00. After a ring reset the node sends
+The data word of a write's reply is the write data, whatever the status,
+and the data word of a read's reply with status 0x02 is free. The master sets
+the status word to 0x00. After a ring reset the node sends
 idle words until a new header arrives.
 
 6.2 Handshake

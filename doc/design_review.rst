@@ -1,0 +1,106 @@
+.. ===========================================================================
+.. design_review.rst : review findings of the plan and their coverage
+.. ===========================================================================
+
+===================================
+Stub correlator: design review
+===================================
+
+1 Findings
+==========
+
+The plan was reviewed from the requirements and the plan alone, by working
+concrete cases through it. Each row gives the failing case, its severity,
+the fix now in the specification and the testbench run (``+case=NAME``) or
+flow run that covers it. Runs are listed in section 3.
+
+=====  ========  ==================================  ==============================  =========================
+Id     Severity  Failing case                        Fix                             Covered by
+=====  ========  ==================================  ==============================  =========================
+R1     high      The slots of crossing n were        Slot hold register loaded at    ``capacity``,
+                 overwritten by crossing n+1 before  edge 10 and read by the         ``workload``
+                 the correlation read them, so       correlation and the L1 write
+                 stubs paired crossing n's strips
+                 with crossing n+1's pixels.
+R2     high      Quarters wrote crossing n's L1      All nine SRAMs write crossing   ``capacity``,
+                 list one crossing before the top    n at the same edge (13, phase   ``workload``
+                 wrote its strip word, so a frame    1) at the address that travels
+                 mixed two crossings.                with its strips
+R3     high      A noisy pixel at column 29 masked   544 mask bits a quarter, both   ``seams``
+                 only in ``u_quarter_0`` still       copies of a shared column
+                 joined ``u_quarter_1``'s cluster,   written alike
+                 and a real hit at column 30 was
+                 lost.
+R4     high      Strip 2 with offset -4 became 254   9-bit two's complement strips   ``seams``
+                 in 8 bits, and 236 + 8 collided     with the empty code 0x100
+                 with the empty code.
+R5     high      A core reset released one cycle     ``crossing_sync`` aligns the    ``core_reset``,
+                 later moved phase 0, pairing the    phase; pulses out of step are   ``sync_lanes``
+                 pixels and strips of different      counted
+                 crossings.
+R6     medium    A core reset during a ring read     Handshake data registers kept   ``core_reset``,
+                 returned 0x00 as good data; a ring  by both resets, error status    ``ring_reset``
+                 reset mid-transfer wrote a mixed    0x02, three reset rules of
+                 value.                              specification 6.2
+R7     medium    After a core reset a trigger read   Latency 3 to 511 with reset     ``core_reset``,
+                 an address written under the old    value 500; counter E flags      ``triggers``
+                 count; L of 0 or 1 read before      triggers for crossings not
+                 the write.                          sampled since the reset
+R8     high      An east region beyond the quarters  Top exactly 12,000 um long,     floorplan check in CI,
+                 made the strip 13 mm, which         shared logic in the band over   placed top
+                 cannot tile at the 12 mm matrix     ``u_quarter_3`` and
+                 pitch.                              ``u_quarter_2``
+R9     medium    A register at every stage gave      Registers only where timing     first synthesis and
+                 735,000 um2 a quarter: 8:1 and 52%  needs them; height from 52%,    placement (runs/)
+                 could not both hold.                aspect recorded against 8:1
+R10    medium    Random triggers at 750 kHz          Replaced by the finding S1      ``workload``,
+                 overflowed a four-frame             below: trigger rule of two      ``triggers``
+                 derandomizer.                       crossings, six frames
+=====  ========  ==================================  ==============================  =========================
+
+2 Second review
+===============
+
+A second reading of the plan gave five more cases. Each was settled in the
+specification before the RTL was written.
+
+=====  ========  ==================================  ==============================  =========================
+Id     Severity  Failing case                        Outcome                         Covered by
+=====  ========  ==================================  ==============================  =========================
+S1     high      Four triggers in any 150 crossings  Fixed: the window rule is       ``workload`` (random
+                 dropped 18% of random triggers at   gone. A trigger is accepted     triggers, spacing of at
+                 750 kHz, which the workload hid by  when the derandomizer has room  least two),
+                 offering only triggers within the   and it is not one crossing      ``triggers``
+                 rule.                               after another. Frames carry
+                                                     only the used list bits (30
+                                                     words at S = 8), and six frames
+                                                     drop 0.09% at 750 kHz
+                                                     (specification 9.2).
+S2     high      Row 4 with pixels 29 and 30 and     Fixed: flags merge in z only    ``seams`` (the shape at
+                 row 5 with pixel 30 gave one        at equal centroids, so every z  the seam and one column
+                 centroid inside a quarter but two   cluster has the one owner of    west), model's
+                 across a boundary.                  its centroid (specification     whole-matrix check
+                                                     4.4).
+S3     high      A reserve register on the           Fixed: all nine SRAMs write at  reserve constants in the
+                 broadcast made the quarters write   phase 1 and read at phase 2,    package (not yet run
+                 crossing n's list at crossing       so list and address meet with   with 1)
+                 n-1's address.                      or without the register
+                                                     (specification 3.2, 3.3).
+S4     medium    A balanced trunk of about 4 ns to   Already handled: port budgets   sign-off port budgets and
+                 the farthest quarter seemed to use  count from the mean clock       clock checks (not yet
+                 up the east outputs' 3.3 ns         arrival at the port registers,  run)
+                 budget, and hits changing at 0 ns   so insertion delay moves the
+                 seemed to need 4 ns of hold delay.  reference, not the budget
+                                                     (specification 8.4).
+S5     medium    A ring reset cannot undo a write    Fixed: a ring reset returns no  ``ring_reset``
+                 that the core already made, so      status; a started write
+                 "error and no write" could not      completes whole, and software
+                 hold for ring resets.               reads back (specification
+                                                     2.3, 6.2).
+=====  ========  ==================================  ==============================  =========================
+
+3 Runs
+======
+
+The testbench runs named above are the cases in tests/cases, generated by
+the reference model. Their results are recorded in runs/.
