@@ -1,0 +1,188 @@
+# ----------------------------------------------------------------------
+# Makefile    Stub correlator implementation flow
+# ----------------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := place-correlator
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM         = RM_IHPSG13_1P_512x64_c2_bm_bist
+
+export SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export TYP_LIBS  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export RC_SCRIPT = $(PLATFORM_DIR)/setRC.tcl
+
+QUARTER_LIST    ?= rtl/quarter.f
+CORRELATOR_LIST ?= rtl/correlator.f
+QUARTER_RTL      = $(shell cat $(QUARTER_LIST) 2>/dev/null)
+CORRELATOR_RTL   = $(shell cat $(CORRELATOR_LIST) 2>/dev/null)
+
+Q  = build/quarter
+QR = $(Q)/results/ihp-sg13g2/quarter/base
+C  = build/correlator
+CR = $(C)/results/ihp-sg13g2/correlator/base
+
+QUARTER_FLOW    = flow/quarter/config.mk $(wildcard flow/quarter/*.tcl) constraints/quarter_func.sdc
+CORRELATOR_FLOW = flow/correlator/config.mk $(wildcard flow/correlator/*.tcl) constraints/correlator_func.sdc
+SHARED_FLOW     = tools/tools.mk $(wildcard flow/*.tcl)
+
+.PHONY: all synth-quarter floorplan-quarter place-quarter abstract-quarter equivalence-quarter \
+        synth-correlator floorplan-correlator place-correlator ci-flow clean FORCE
+
+all: place-quarter abstract-quarter place-correlator
+
+# ----------------------------------------------------------------------
+# Hash stamps: a stamp is rewritten only when its inputs' content changes
+# ----------------------------------------------------------------------
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp $@ renewed"; fi
+endef
+
+# DEF of a saved database: $(call to_def,ODB,DEF)
+define to_def
+	$(call layout_script,flow/write_def.tcl,$(2).log,ODB=$(1) DEF=$(2))
+endef
+
+# ----------------------------------------------------------------------
+# Quarter
+# ----------------------------------------------------------------------
+$(Q)/stamps/synth: $(QUARTER_LIST) $(QUARTER_RTL) tools/synth.tcl constraints/quarter_func.sdc FORCE
+	$(stamp)
+
+$(Q)/synth/synth.v: $(Q)/stamps/synth
+	$(call synthesize,quarter,$(QUARTER_LIST),constraints/quarter_func.sdc,$(Q)/synth)
+
+synth-quarter: $(Q)/synth/synth.v
+
+$(Q)/stamps/floorplan: $(Q)/synth/synth.v $(QUARTER_FLOW) $(SHARED_FLOW) FORCE
+	$(stamp)
+
+$(Q)/floorplan.def: $(Q)/stamps/floorplan
+	rm -rf $(QR) $(Q)/logs $(Q)/reports
+	$(call flow_steps,flow/quarter/config.mk,do-yosys do-1_synth do-floorplan)
+	$(call to_def,$(QR)/2_floorplan.odb,$@)
+
+floorplan-quarter: $(Q)/floorplan.def
+
+$(Q)/stamps/place: $(Q)/floorplan.def $(QUARTER_FLOW) $(SHARED_FLOW) FORCE
+	$(stamp)
+
+$(Q)/place.def: $(Q)/stamps/place
+	$(call flow_steps,flow/quarter/config.mk,do-place do-3_6_place_repair_timing)
+	$(call to_def,$(QR)/3_6_place_repair_timing.odb,$@)
+	$(call layout_script,flow/report.tcl,$(Q)/reports/place_dp_slow.log,CORNER=slow $(QUARTER_REPORT_VARS) ODB=$(QR)/3_5_place_dp.odb STAGE=place_dp)
+	$(call layout_script,flow/report.tcl,$(Q)/reports/place_slow.log,CORNER=slow ROUTE_LAYERS=flow/quarter/route_layers.tcl $(QUARTER_REPORT_VARS))
+	grep -A9 "Final congestion report" $(Q)/reports/place_slow.log >> $(Q)/reports/place_slow.txt
+	$(call layout_script,flow/report.tcl,$(Q)/reports/place_fast.log,CORNER=fast $(QUARTER_REPORT_VARS))
+	@grep -h "^FIGURE" $(Q)/reports/place_slow.log $(Q)/reports/place_fast.log
+	@grep -h -E "^Total|Tightest" $(Q)/reports/place_slow.log
+	$(call layout_script,flow/checks.tcl,$(Q)/reports/place_checks.log,ODB=$(QR)/3_6_place_repair_timing.odb SDC=constraints/quarter_func.sdc MACRO_COUNT=2 MACRO_ORIENT=MX)
+	@grep -E "^(CHECK|CHECKS)" $(Q)/reports/place_checks.log
+
+place-quarter: $(Q)/place.def
+
+QUARTER_REPORT_VARS = ODB=$(QR)/3_6_place_repair_timing.odb SDC=constraints/quarter_func.sdc LEVEL=quarter \
+                      PLACE_LOG=$(Q)/logs/ihp-sg13g2/quarter/base/3_3_place_gp.log \
+                      STAGE=place REPORT_DIR=$(Q)/reports
+QUARTER_CHECK_VARS  = ODB=$(QR)/3_3_place_gp.odb SDC=constraints/quarter_func.sdc LEVEL=quarter \
+                      MACRO_COUNT=2 MACRO_ORIENT=MX GLOBAL_PLACEMENT=1
+
+# Views of the placed quarter, each corner in a session of its own, from constraints without drivers
+QV = $(Q)/views
+QUARTER_VIEWS = $(QV)/quarter.lef $(QV)/quarter_slow.lib $(QV)/quarter_fast.lib $(QV)/quarter_typ.lib
+
+$(Q)/stamps/abstract: $(Q)/place.def flow/quarter/abstract.tcl FORCE
+	$(stamp)
+
+$(QUARTER_VIEWS) &: $(Q)/stamps/abstract
+	@mkdir -p $(QV)
+	grep -v "set_driving_cell" constraints/quarter_func.sdc > $(QV)/quarter_views.sdc
+	$(call layout_script,flow/quarter/abstract.tcl,$(QV)/slow.log,CORNER=slow $(QUARTER_VIEW_VARS))
+	$(call layout_script,flow/quarter/abstract.tcl,$(QV)/fast.log,CORNER=fast $(QUARTER_VIEW_VARS))
+	$(call layout_script,flow/quarter/abstract.tcl,$(QV)/typ.log,CORNER=typ $(QUARTER_VIEW_VARS))
+	@ls -l $(QV)/quarter.lef $(QV)/quarter_*.lib
+
+QUARTER_VIEW_VARS = ODB=$(QR)/3_6_place_repair_timing.odb VIEW_SDC=$(QV)/quarter_views.sdc VIEW_DIR=$(QV)
+
+abstract-quarter: $(QUARTER_VIEWS)
+
+# Equivalence of the placed netlist with the RTL
+$(Q)/placed.v: $(Q)/place.def
+	$(call layout_script,flow/write_netlist.tcl,$@.log,ODB=$(QR)/3_6_place_repair_timing.odb NETLIST=$@)
+
+equivalence-quarter: $(Q)/placed.v
+	$(call prove,quarter,$(Q)/synth,$(Q)/placed.v,$(Q)/equivalence,$(SLOW_LIBS))
+
+# Global placement alone, with the checks that CI holds it to
+$(Q)/stamps/gp: $(Q)/floorplan.def $(QUARTER_FLOW) $(SHARED_FLOW) FORCE
+	$(stamp)
+
+$(Q)/gp.def: $(Q)/stamps/gp
+	$(call flow_steps,flow/quarter/config.mk,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	$(call to_def,$(QR)/3_3_place_gp.odb,$@)
+
+$(Q)/gp.v: $(Q)/gp.def
+	$(call layout_script,flow/write_netlist.tcl,$@.log,ODB=$(QR)/3_3_place_gp.odb NETLIST=$@)
+
+ci-flow: $(Q)/gp.v
+	@! grep -E "^Warning: \[SDC-[0-9]+\] constraints/" $(Q)/synth/synth.log
+	$(call layout_script,flow/checks.tcl,$(Q)/reports/ci_checks.log,$(QUARTER_CHECK_VARS))
+	@grep -E "^(CHECK|CHECKS)" $(Q)/reports/ci_checks.log
+	@grep -q "^CHECKS PASS" $(Q)/reports/ci_checks.log
+	$(call prove,quarter,$(Q)/synth,$(Q)/gp.v,$(Q)/equivalence_gp,$(SLOW_LIBS))
+
+# ----------------------------------------------------------------------
+# Correlator, placed with the views of the placed quarter
+# ----------------------------------------------------------------------
+
+$(C)/stamps/synth: $(CORRELATOR_LIST) $(CORRELATOR_RTL) tools/synth.tcl constraints/correlator_func.sdc $(QV)/quarter_slow.lib FORCE
+	$(stamp)
+
+$(C)/synth/synth.v: $(C)/stamps/synth
+	$(call synthesize,correlator,$(CORRELATOR_LIST),constraints/correlator_func.sdc,$(C)/synth,$(QV)/quarter_slow.lib)
+
+synth-correlator: $(C)/synth/synth.v
+
+$(C)/stamps/floorplan: $(C)/synth/synth.v $(QUARTER_VIEWS) $(CORRELATOR_FLOW) $(SHARED_FLOW) FORCE
+	$(stamp)
+
+$(C)/floorplan.def: $(C)/stamps/floorplan
+	rm -rf $(CR) $(C)/logs $(C)/reports
+	$(call flow_steps,flow/correlator/config.mk,do-yosys do-1_synth do-floorplan)
+	$(call to_def,$(CR)/2_floorplan.odb,$@)
+
+floorplan-correlator: $(C)/floorplan.def
+
+$(C)/stamps/place: $(C)/floorplan.def $(CORRELATOR_FLOW) $(SHARED_FLOW) FORCE
+	$(stamp)
+
+$(C)/place.def: $(C)/stamps/place
+	$(call flow_steps,flow/correlator/config.mk,do-place do-3_6_place_repair_timing)
+	$(call to_def,$(CR)/3_6_place_repair_timing.odb,$@)
+	$(call layout_script,flow/report.tcl,$(C)/reports/place_dp_slow.log,CORNER=slow $(CORRELATOR_REPORT_VARS) ODB=$(CR)/3_5_place_dp.odb STAGE=place_dp)
+	$(call layout_script,flow/report.tcl,$(C)/reports/place_slow.log,CORNER=slow ROUTE_LAYERS=flow/correlator/route_layers.tcl $(CORRELATOR_REPORT_VARS))
+	grep -A10 "Final congestion report" $(C)/reports/place_slow.log >> $(C)/reports/place_slow.txt
+	$(call layout_script,flow/report.tcl,$(C)/reports/place_fast.log,CORNER=fast $(CORRELATOR_REPORT_VARS))
+	$(call layout_script,flow/checks.tcl,$(C)/reports/place_checks.log,$(CORRELATOR_CHECK_VARS))
+	@grep -h "^FIGURE" $(C)/reports/place_slow.log $(C)/reports/place_fast.log
+	@grep -h -E "^Total|Tightest" $(C)/reports/place_slow.log
+	@grep -E "^(CHECK|CHECKS)" $(C)/reports/place_checks.log
+
+CORRELATOR_REPORT_VARS = ODB=$(CR)/3_6_place_repair_timing.odb SDC=constraints/correlator_func.sdc LEVEL=correlator \
+                         PLACE_LOG=$(C)/logs/ihp-sg13g2/correlator/base/3_3_place_gp.log \
+                         STAGE=place REPORT_DIR=$(C)/reports \
+                         BLOCK_SLOW_LIBS=$(QV)/quarter_slow.lib BLOCK_FAST_LIBS=$(QV)/quarter_fast.lib
+CORRELATOR_CHECK_VARS  = ODB=$(CR)/3_6_place_repair_timing.odb SDC=constraints/correlator_func.sdc LEVEL=correlator \
+                         MACRO_COUNT=5 BLOCK_SLOW_LIBS=$(QV)/quarter_slow.lib
+
+place-correlator: $(C)/place.def
+
+clean:
+	rm -rf build/quarter build/correlator

@@ -1,0 +1,21 @@
+# ----------------------------------------------------------------------
+# place.tcl    Top-level placement settings
+# ----------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set die   [$block getDieArea]
+
+# The strip of quarters, channels and end gaps included, takes no top-level cells
+set quarter_top [$die yMin]
+foreach inst [$block getInsts] {
+    if {[string match u_quarter_* [$inst getName]]} {
+        set quarter_top [expr {max($quarter_top, [[$inst getBBox] yMax])}]
+    }
+}
+odb::dbBlockage_create $block [$die xMin] [$die yMin] [$die xMax] $quarter_top
+
+# A band over the quarters' north edges is kept half empty for their 3,400 pins
+set band [expr {round(20.0 * $dbu)}]
+set blockage [odb::dbBlockage_create $block [$die xMin] $quarter_top [$die xMax] [expr {$quarter_top + $band}]]
+$blockage setMaxDensity 50.0
