@@ -43,7 +43,7 @@ R6     medium    A core reset during a ring read     Handshake data registers ke
                  reset mid-transfer wrote a mixed    0x02, three reset rules of
                  value.                              specification 6.2
 R7     medium    After a core reset a trigger read   Latency 3 to 511 with reset     ``core_reset``,
-                 an address written under the old    value 500; counter E flags      ``triggers``
+                 an address written under the old    value 500; counter E flags      ``latency``
                  count; L of 0 or 1 read before      triggers for crossings not
                  the write.                          sampled since the reset
 R8     high      An east region beyond the quarters  Top exactly 12,000 um long,     floorplan check in CI,
@@ -54,7 +54,7 @@ R9     medium    A register at every stage gave      Registers only where timing
                  735,000 um2 a quarter: 8:1 and 52%  needs them; height from 52%,    placement (runs/)
                  could not both hold.                aspect recorded against 8:1
 R10    medium    Random triggers at 750 kHz          Replaced by the finding S1      ``workload``,
-                 overflowed a four-frame             below: trigger rule of two      ``triggers``
+                 overflowed a four-frame             below: trigger rule of two      ``latency``
                  derandomizer.                       crossings, six frames
 =====  ========  ==================================  ==============================  =========================
 
@@ -70,11 +70,11 @@ Id     Severity  Failing case                        Outcome                    
 S1     high      Four triggers in any 150 crossings  Fixed: the window rule is       ``workload`` (random
                  dropped 18% of random triggers at   gone. A trigger is accepted     triggers, spacing of at
                  750 kHz, which the workload hid by  when the derandomizer has room  least two),
-                 offering only triggers within the   and it is not one crossing      ``triggers``
+                 offering only triggers within the   and it is not one crossing      ``latency``
                  rule.                               after another. Frames carry
-                                                     only the used list bits (30
-                                                     words at S = 8), and six frames
-                                                     drop 0.09% at 750 kHz
+                                                     only the used list bits (26
+                                                     words at S = 6), and six frames
+                                                     drop 0.03% at 750 kHz
                                                      (specification 9.2).
 S2     high      Row 4 with pixels 29 and 30 and     Fixed: flags merge in z only    ``seams`` (the shape at
                  row 5 with pixel 30 gave one        at equal centroids, so every z  the seam and one column

@@ -25,11 +25,13 @@ without mirroring, as ``u_quarter_0`` (columns 0 to 29, west) to
 four instances, the shared logic at its east end and one SRAM.
 
 The sizing parameter is ``CENTROID_SLOTS`` (written S below), a parameter of
-``quarter`` with the default 8 and an accepted range of 6 to 12. The top
-never overrides it. The stub capacity of a quarter is S, and the L1 list and
-frame lengths follow from S as given in sections 6 and 9.
+``quarter`` with an accepted range of 6 to 12, held once in the package
+``correlator_pkg``. The top never overrides it. The stub capacity of a
+quarter is S, and the L1 list and frame lengths follow from S as given in
+sections 4.8 and 5.5. S is 6, the value that came nearest to the planned
+18,500 cells at the first synthesis (section 9.3).
 
-The following table gives the main figures at S = 8.
+The following table gives the main figures at S = 6.
 
 ================================  ===========================================
 Figure                            Value
@@ -37,11 +39,11 @@ Figure                            Value
 Core clock                        120 MHz (8.333 ns), three cycles a crossing
 Register ring clock               10 MHz, asynchronous to the core clock
 Pixels per quarter                480 own, 64 seen from the neighbors
-Centroid slots per quarter        S = 8
+Centroid slots per quarter        S = 6
 Stubs per crossing                4 at the east edge, S per quarter inside
 Hit sample to stub lane register  18 cycles (limit 24)
 L1 storage                        512 crossings in nine 512 x 64 SRAMs
-L1 frame                          30 words of 16 bits, one word a crossing
+L1 frame                          26 words of 16 bits, one word a crossing
 Derandomizer                      6 frames
 ================================  ===========================================
 
@@ -175,7 +177,11 @@ boundary), and both together also give edge 21. The constants
 (0 or 1) select them for all four quarters alike, so that the stub merge
 still sees one crossing. The top then advances ``crossing_phase`` and the
 read requests to match, and since the L1 write is at phase 1 and the read at
-phase 2, list and address still meet in the same write slot.
+phase 2, list and address still meet in the same write slot. With the
+broadcast register the quarter captures the broadcast at edge 12, loads the
+correlation, stub pair and stub output registers one edge later (output at
+edge 15) and keeps the L1 write at edge 13, with a second copy of the slots
+for the correlation.
 
 3.3 SRAM slots
 --------------
@@ -410,7 +416,7 @@ trigger sampled in crossing t therefore finds the derandomizer full when six
 accepted frames have a last crossing later than t.
 
 The frame has F = 6 + 4W words, where W = ceil((10S + 5) / 16) words carry
-one quarter's used list bits (W = 6 and F = 30 at S = 8).
+one quarter's used list bits (W = 5 and F = 26 at S = 6).
 
 ==============  ==============================================================
 Word            Content
@@ -423,8 +429,8 @@ Word            Content
 6 + Wq + k      quarter q (0 west to 3 east), list bits 16k+15:16k
 ==============  ==============================================================
 
-The frame rate that the two lanes sustain is 40 MHz / F = 1.33 MHz at
-S = 8. Section 9.2 derives the derandomizer depth from the loss with random
+The frame rate that the two lanes sustain is 40 MHz / F = 1.54 MHz at
+S = 6. Section 9.2 derives the derandomizer depth from the loss with random
 triggers at 750 kHz.
 
 5.6 Stub merge and stub lanes
@@ -501,8 +507,9 @@ synchronized ``acknowledge`` is low.
 
 Three rules make a reset of either domain safe:
 
-- The core side's record of the last ``request`` resets to 1, so a request
-  still high when a core reset ends is not taken as new. The core side then
+- The core side's ``request`` synchronizer and its record of the last
+  ``request`` reset to 1, so a request still high when a core reset ends is
+  not taken as new. The core side then
   answers it with status 0x02 and no access.
 - The ring side synchronizes the core's reset. A request that meets it ends
   at once with status 0x02.
@@ -579,8 +586,8 @@ column c centred at x = 100c + 35 um), ``hit_west`` at the west end,
 middle of the edge. Signals use Metal1 to Metal5; only Metal5 crosses the
 SRAMs.
 
-The north edge carries 840 pins: 480 + 64 hit pins, 72 strip pins, 21 other
-broadcast pins, 16S stub pins (128 at S = 8), 33 L1 pins, 16 ring pins, two
+The north edge carries 808 pins at S = 6: 480 + 64 hit pins, 72 strip pins, 21 other
+broadcast pins, 16S stub pins (96 at S = 6), 33 L1 pins, 16 ring pins, two
 strap pins, six clock, reset and mode pins and 18 scan pins.
 
 8.2 Top
@@ -632,20 +639,39 @@ edge that loads the stub lane register.
 ----------------------
 
 With triggers at random, at least two crossings apart, at 750 kHz (0.01875
-per crossing) and frames of 30 crossings, the lanes are 56% loaded. The
+per crossing) and frames of 26 crossings, the lanes are 49% loaded. The
 share of triggers dropped for a full derandomizer, from a simulation of the
 queue over 4 million crossings (``model/derandomizer_loss.py``), is:
 
 ======  ==============
 Frames  Dropped
 ======  ==============
-4       0.90%
-5       0.28%
-6       0.09%
-7       0.04%
+4       0.43%
+5       0.10%
+6       0.03%
+7       0.01%
 ======  ==============
 
-The depth is 6 frames, for a loss below 0.1% at 750 kHz. The workload run
+The depth is 6 frames, for a loss below 0.1% at 750 kHz with margin for S
+up to 9 (30-word frames, 0.09%). The workload run
 offers 150 triggers in 8,000 crossings at random spacings of at least two
 crossings and prints ``FIGURE l1_rate_khz N``, the complete and correct
 frames for those triggers divided by the window's 200 us.
+
+9.3 First synthesis
+-------------------
+
+The first synthesis of ``quarter`` (slow corner, plain flip-flops, the
+quarter's functional constraints) gave the counts below. S = 6 is the value
+nearest to the planned 18,500 cells, and it is the value in use.
+
+====  ======  =========  =========================
+S     Cells   Registers  Cell area (um2), no SRAM
+====  ======  =========  =========================
+6     22,307  3,223      333,500
+8     26,076  3,443      378,100
+12    34,727  3,883      472,800
+====  ======  =========  =========================
+
+About 13,500 of the cells do not depend on S: the hit capture, mask and
+configuration registers, the row clustering and the z merge.

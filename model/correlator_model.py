@@ -21,7 +21,7 @@ LANES                 = 8
 CANDIDATES_PER_ROW    = 3
 STUBS_PER_SLOT        = 2
 STUBS_PER_CROSSING    = 4
-DEFAULT_SLOTS         = 8
+DEFAULT_SLOTS         = 6
 
 EMPTY_STRIP           = 0x100
 EMPTY_STUB            = 0xFFFF
