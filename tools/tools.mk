@@ -14,14 +14,15 @@ STOCK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Synthesis: $(call synthesize,TOP,FILE_LIST,SDC,OUT_DIR[,BOX_LIBERTY])
 # ----------------------------------------------------------------------
 # The sources are copied first, so that the netlist and the equivalence
-# reference come from one snapshot of the RTL.
+# reference come from one snapshot of the RTL. The reference has no scan
+# outputs, because the layout stitches the chains after placement.
 define synthesize
 	rm -rf $(4) && mkdir -p $(4)/source
 	tar -cf - $$(cat $(2)) | tar -xf - -C $(4)/source
 	sed 's|^|$(4)/source/|' $(2) > $(4)/sources.f
 	$(SYNTHESIS) tools/synth.tcl $(1) $(4)/sources.f $(3) $(4) $(5) > $(4)/synth.log 2>&1 \
 	  || { tail -30 $(4)/synth.log; exit 1; }
-	$(SYNTHESIS) ref --top $(1) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) $(if $(5),--blackbox quarter) \
+	$(SYNTHESIS) ref --top $(1) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) $(if $(5),--blackbox quarter) --remove-port scan_out \
 	  -o $(4)/reference.v --findings $(4)/reference_findings.txt $$(cat $(4)/sources.f) > $(4)/reference.log 2>&1 \
 	  || { tail -20 $(4)/reference.log; exit 1; }
 	@grep -E "^Note: \[FLOW-040\]|^(cells|registers|area|worst slack) " $(4)/synth.log
