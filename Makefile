@@ -29,10 +29,11 @@ CR = $(C)/results/ihp-sg13g2/correlator/base
 
 QUARTER_FLOW    = flow/quarter/config.mk $(wildcard flow/quarter/*.tcl) constraints/quarter_func.sdc
 CORRELATOR_FLOW = flow/correlator/config.mk $(wildcard flow/correlator/*.tcl) constraints/correlator_func.sdc
-SHARED_FLOW     = tools/tools.mk $(wildcard flow/*.tcl)
+SHARED_FLOW     = tools/tools.mk $(filter-out flow/picture.tcl,$(wildcard flow/*.tcl))
 
 .PHONY: all synth-quarter floorplan-quarter place-quarter abstract-quarter equivalence-quarter \
-        synth-correlator floorplan-correlator place-correlator ci-flow clean FORCE
+        synth-correlator floorplan-correlator place-correlator floorplan-check-quarter \
+        floorplan-check-correlator floorplan-check-fault pictures ci-flow clean FORCE
 
 all: place-quarter abstract-quarter place-correlator
 
@@ -50,10 +51,32 @@ define to_def
 	$(call layout_script,flow/write_def.tcl,$(2).log,ODB=$(1) DEF=$(2))
 endef
 
+# Netlist for the equivalence check, without the scan outputs that the
+# layout stitches: $(call to_netlist,ODB,NETLIST)
+define to_netlist
+	$(call layout_script,flow/write_netlist.tcl,$(2).log,ODB=$(1) NETLIST=$(2) DROP_PORTS=scan_out)
+endef
+
+# ----------------------------------------------------------------------
+# Floorplan and scan targets of a placed level
+# ----------------------------------------------------------------------
+# $(call floorplan_check,LEVEL,LEFS,DEF,LOG[,OPTIONS]); a check that cannot
+# read its input fails as a miss does.
+PLATFORM_LEFS   = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(SRAM).lef
+QUARTER_LEFS    = $(PLATFORM_LEFS)
+CORRELATOR_LEFS = $(PLATFORM_LEFS) build/quarter/views/quarter.lef
+
+define floorplan_check
+	@mkdir -p $(dir $(4))
+	python3 flow/floorplan_check.py --level $(1) --def $(3) $(foreach lef,$(2),--lef $(lef)) \
+	  --config flow/$(1)/config.mk --route-layers flow/$(1)/route_layers.tcl $(5) > $(4) 2>&1 \
+	  && status=0 || status=$$?; grep -E "^(CHECK|FLOORPLAN|  )" $(4); exit $$status
+endef
+
 # ----------------------------------------------------------------------
 # Quarter
 # ----------------------------------------------------------------------
-$(Q)/stamps/synth: $(QUARTER_LIST) $(QUARTER_RTL) tools/synth.tcl constraints/quarter_func.sdc FORCE
+$(Q)/stamps/synth: $(QUARTER_LIST) $(QUARTER_RTL) tools/synth.tcl tools/tools.mk constraints/quarter_func.sdc FORCE
 	$(stamp)
 
 $(Q)/synth/synth.v: $(Q)/stamps/synth
@@ -78,8 +101,9 @@ $(Q)/place.def: $(Q)/stamps/place
 	$(call flow_steps,flow/quarter/config.mk,do-place do-3_6_place_repair_timing)
 	$(call to_def,$(QR)/3_6_place_repair_timing.odb,$@)
 	$(call layout_script,flow/report.tcl,$(Q)/reports/place_dp_slow.log,CORNER=slow $(QUARTER_REPORT_VARS) ODB=$(QR)/3_5_place_dp.odb STAGE=place_dp)
-	$(call layout_script,flow/report.tcl,$(Q)/reports/place_slow.log,CORNER=slow ROUTE_LAYERS=flow/quarter/route_layers.tcl $(QUARTER_REPORT_VARS))
+	$(call layout_script,flow/report.tcl,$(Q)/reports/place_slow.log,CORNER=slow ROUTE_SETTINGS="$(QUARTER_ROUTE)" $(QUARTER_REPORT_VARS))
 	grep -A9 "Final congestion report" $(Q)/reports/place_slow.log >> $(Q)/reports/place_slow.txt
+	grep -E "GRT-9010|GRT-9011" $(Q)/reports/place_slow.log >> $(Q)/reports/place_slow.txt || true
 	$(call layout_script,flow/report.tcl,$(Q)/reports/place_fast.log,CORNER=fast $(QUARTER_REPORT_VARS))
 	@grep -h "^FIGURE" $(Q)/reports/place_slow.log $(Q)/reports/place_fast.log
 	@grep -h -E "^Total|Tightest" $(Q)/reports/place_slow.log
@@ -88,6 +112,10 @@ $(Q)/place.def: $(Q)/stamps/place
 
 place-quarter: $(Q)/place.def
 
+floorplan-check-quarter: $(Q)/place.def
+	$(call floorplan_check,quarter,$(QUARTER_LEFS),$<,$(Q)/reports/place_floorplan.log,--chains)
+
+QUARTER_ROUTE       = flow/quarter/route_layers.tcl flow/quarter/global_route.tcl
 QUARTER_REPORT_VARS = ODB=$(QR)/3_6_place_repair_timing.odb SDC=constraints/quarter_func.sdc LEVEL=quarter \
                       PLACE_LOG=$(Q)/logs/ihp-sg13g2/quarter/base/3_3_place_gp.log \
                       STAGE=place REPORT_DIR=$(Q)/reports
@@ -115,7 +143,7 @@ abstract-quarter: $(QUARTER_VIEWS)
 
 # Equivalence of the placed netlist with the RTL
 $(Q)/placed.v: $(Q)/place.def
-	$(call layout_script,flow/write_netlist.tcl,$@.log,ODB=$(QR)/3_6_place_repair_timing.odb NETLIST=$@)
+	$(call to_netlist,$(QR)/3_6_place_repair_timing.odb,$@)
 
 equivalence-quarter: $(Q)/placed.v
 	$(call prove,quarter,$(Q)/synth,$(Q)/placed.v,$(Q)/equivalence,$(SLOW_LIBS))
@@ -129,20 +157,40 @@ $(Q)/gp.def: $(Q)/stamps/gp
 	$(call to_def,$(QR)/3_3_place_gp.odb,$@)
 
 $(Q)/gp.v: $(Q)/gp.def
-	$(call layout_script,flow/write_netlist.tcl,$@.log,ODB=$(QR)/3_3_place_gp.odb NETLIST=$@)
+	$(call to_netlist,$(QR)/3_3_place_gp.odb,$@)
 
 ci-flow: $(Q)/gp.v
 	@! grep -E "^Warning: \[SDC-[0-9]+\] constraints/" $(Q)/synth/synth.log
 	$(call layout_script,flow/checks.tcl,$(Q)/reports/ci_checks.log,$(QUARTER_CHECK_VARS))
 	@grep -E "^(CHECK|CHECKS)" $(Q)/reports/ci_checks.log
 	@grep -q "^CHECKS PASS" $(Q)/reports/ci_checks.log
+	$(call floorplan_check,quarter,$(QUARTER_LEFS),$(Q)/gp.def,$(Q)/reports/ci_floorplan.log,--global-placement --chains)
+	$(MAKE) --no-print-directory floorplan-check-fault
 	$(call prove,quarter,$(Q)/synth,$(Q)/gp.v,$(Q)/equivalence_gp,$(SLOW_LIBS))
+
+# The floorplan check on a copy of the quarter with one SRAM turned R0 and the
+# l1_valid pin moved to the south edge: it passes only if the check fails on both
+FAULT = build/floorplan_fault
+
+floorplan-check-fault: $(Q)/gp.def
+	@mkdir -p $(FAULT)
+	sed -E -e '0,/ $(SRAM) \+ FIXED \( ([0-9]+) ([0-9]+) \) FS ;/s// $(SRAM) + FIXED ( \1 \2 ) N ;/' \
+	  -e '/^ *- l1_valid /,/;/s/\+ FIXED \( ([0-9]+) [0-9]+ \) [NSEWF]+ ;/+ FIXED ( \1 400 ) N ;/' $< > $(FAULT)/quarter.def
+	! cmp -s $< $(FAULT)/quarter.def
+	python3 flow/floorplan_check.py --level quarter --def $(FAULT)/quarter.def $(foreach lef,$(QUARTER_LEFS),--lef $(lef)) \
+	  --config flow/quarter/config.mk --route-layers flow/quarter/route_layers.tcl --global-placement --chains \
+	  > $(FAULT)/check.log 2>&1 && status=0 || status=$$?; \
+	grep -E "^(CHECK|FLOORPLAN)" $(FAULT)/check.log; \
+	test $$status -eq 1 \
+	  && grep -q "^CHECK macros: FAIL .* is N, not FS (MX)" $(FAULT)/check.log \
+	  && grep -q "^CHECK pin_sides: FAIL .*l1_valid on the south edge" $(FAULT)/check.log \
+	  && echo "Floorplan check failed on the broken copy, as it must"
 
 # ----------------------------------------------------------------------
 # Correlator, placed with the views of the placed quarter
 # ----------------------------------------------------------------------
 
-$(C)/stamps/synth: $(CORRELATOR_LIST) $(CORRELATOR_RTL) tools/synth.tcl constraints/correlator_func.sdc $(QV)/quarter_slow.lib FORCE
+$(C)/stamps/synth: $(CORRELATOR_LIST) $(CORRELATOR_RTL) tools/synth.tcl tools/tools.mk constraints/correlator_func.sdc $(QV)/quarter_slow.lib FORCE
 	$(stamp)
 
 $(C)/synth/synth.v: $(C)/stamps/synth
@@ -167,7 +215,7 @@ $(C)/place.def: $(C)/stamps/place
 	$(call flow_steps,flow/correlator/config.mk,do-place do-3_6_place_repair_timing)
 	$(call to_def,$(CR)/3_6_place_repair_timing.odb,$@)
 	$(call layout_script,flow/report.tcl,$(C)/reports/place_dp_slow.log,CORNER=slow $(CORRELATOR_REPORT_VARS) ODB=$(CR)/3_5_place_dp.odb STAGE=place_dp)
-	$(call layout_script,flow/report.tcl,$(C)/reports/place_slow.log,CORNER=slow ROUTE_LAYERS=flow/correlator/route_layers.tcl $(CORRELATOR_REPORT_VARS))
+	$(call layout_script,flow/report.tcl,$(C)/reports/place_slow.log,CORNER=slow ROUTE_SETTINGS="$(CORRELATOR_ROUTE)" $(CORRELATOR_REPORT_VARS))
 	grep -A10 "Final congestion report" $(C)/reports/place_slow.log >> $(C)/reports/place_slow.txt
 	$(call layout_script,flow/report.tcl,$(C)/reports/place_fast.log,CORNER=fast $(CORRELATOR_REPORT_VARS))
 	$(call layout_script,flow/checks.tcl,$(C)/reports/place_checks.log,$(CORRELATOR_CHECK_VARS))
@@ -175,6 +223,7 @@ $(C)/place.def: $(C)/stamps/place
 	@grep -h -E "^Total|Tightest" $(C)/reports/place_slow.log
 	@grep -E "^(CHECK|CHECKS)" $(C)/reports/place_checks.log
 
+CORRELATOR_ROUTE       = flow/correlator/route_layers.tcl flow/correlator/global_route.tcl
 CORRELATOR_REPORT_VARS = ODB=$(CR)/3_6_place_repair_timing.odb SDC=constraints/correlator_func.sdc LEVEL=correlator \
                          PLACE_LOG=$(C)/logs/ihp-sg13g2/correlator/base/3_3_place_gp.log \
                          STAGE=place REPORT_DIR=$(C)/reports \
@@ -183,6 +232,24 @@ CORRELATOR_CHECK_VARS  = ODB=$(CR)/3_6_place_repair_timing.odb SDC=constraints/c
                          MACRO_COUNT=5 BLOCK_SLOW_LIBS=$(QV)/quarter_slow.lib
 
 place-correlator: $(C)/place.def
+
+floorplan-check-correlator: $(C)/place.def
+	$(call floorplan_check,correlator,$(CORRELATOR_LEFS),$<,$(C)/reports/place_floorplan.log,--chains)
+
+# ----------------------------------------------------------------------
+# Pictures of the latest layouts, small enough for a README
+# ----------------------------------------------------------------------
+OPENROAD      = openroad
+PICTURE_WIDTH = 1200
+
+build/pictures/%.png: build/%/place.def flow/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen LEFS="$(if $(filter correlator,$*),$(CORRELATOR_LEFS),$(QUARTER_LEFS))" \
+	  DEF=$< WIDTH=$(PICTURE_WIDTH) PICTURE=$@ $(OPENROAD) -no_init -exit flow/picture.tcl > $@.log 2>&1 \
+	  || { tail -20 $@.log; exit 1; }
+	@test -s $@ && ls -l $@
+
+pictures: build/pictures/quarter.png build/pictures/correlator.png
 
 clean:
 	rm -rf build/quarter build/correlator

@@ -96,7 +96,9 @@ if {$corner eq "slow"} {
 # ----------------------------------------------------------------------
 # Congestion by a global route that is not kept
 # ----------------------------------------------------------------------
-if {$corner eq "slow" && [info exists ::env(ROUTE_LAYERS)]} {
-    source $::env(ROUTE_LAYERS)
-    global_route -allow_congestion -verbose
+if {$corner eq "slow" && [info exists ::env(ROUTE_SETTINGS)]} {
+    foreach script $::env(ROUTE_SETTINGS) {
+        source $script
+    }
+    global_route -allow_congestion -verbose -congestion_report_file $::env(REPORT_DIR)/$::env(STAGE)_congestion.rpt
 }

@@ -29,6 +29,8 @@ export CORNERS              = slow fast
 # Floorplan
 # ----------------------------------------------------------------------
 export CORE_WIDTH          = 12000
+# Cell area that placement adds in port buffers and repairs, as measured (+18%)
+export PLACEMENT_GROWTH    = 0.18
 export TARGET_UTILIZATION  = 0.46
 export PRE_FLOORPLAN_TCL   = flow/outline.tcl
 export MAKE_TRACKS         = $(HOOKS)/tracks.tcl
@@ -48,7 +50,13 @@ export MAX_ROUTING_LAYER = TopMetal1
 # Placement
 # ----------------------------------------------------------------------
 export PRE_GLOBAL_PLACE_TCL   = $(HOOKS)/place.tcl
+export POST_GLOBAL_PLACE_TCL  = flow/scan_stitch.tcl
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export HOLD_SLACK_MARGIN      = 0.1
+
+# ----------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/global_route.tcl

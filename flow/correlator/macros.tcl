@@ -20,14 +20,17 @@ proc halo_blockage {inst halo} {
 # ----------------------------------------------------------------------
 # Quarters: R0, each under its 30 columns
 # ----------------------------------------------------------------------
-# One Metal3 track up from the south edge keeps the quarters' rows on the top's track grid
+# One Metal3 track up from the south edge keeps the quarters' rows on the top's track grid.
+# The x positions are set directly, because place_macro would move them onto the site grid.
 set quarter_y 0.42
 foreach inst [$block getInsts] {
     if {![regexp {^u_quarter_([0-9])$} [$inst getName] -> index]} {
         continue
     }
     set x [expr {3000.0 * $index + 15.0}]
-    place_macro -macro_name [$inst getName] -location [list $x $quarter_y] -orientation R0
+    $inst setOrient R0
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($quarter_y * $dbu)}]
+    $inst setPlacementStatus FIRM
     puts [format "Quarter %s at (%.2f, %.2f) R0" [$inst getName] $x $quarter_y]
 }
 

@@ -28,6 +28,8 @@ export CORNERS              = slow fast
 # Floorplan
 # ----------------------------------------------------------------------
 export CORE_WIDTH          = 2970
+# Cell area that placement adds in port buffers and repairs, as measured (+6 to 8%)
+export PLACEMENT_GROWTH    = 0.07
 export TARGET_UTILIZATION  = 0.52
 export PRE_FLOORPLAN_TCL   = flow/outline.tcl
 export MAKE_TRACKS         = $(HOOKS)/tracks.tcl
@@ -46,9 +48,15 @@ export MAX_ROUTING_LAYER = Metal5
 # ----------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------
-export PRE_GLOBAL_PLACE_TCL = $(HOOKS)/place.tcl
-export PLACE_DENSITY        = 0.60
-export GPL_TIMING_DRIVEN    = 1
+export PRE_GLOBAL_PLACE_TCL   = $(HOOKS)/place.tcl
+export POST_GLOBAL_PLACE_TCL  = $(HOOKS)/place_release.tcl
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export DONT_BUFFER_PORTS    = 0
-export HOLD_SLACK_MARGIN    = 0.1
+export DONT_BUFFER_PORTS      = 0
+export HOLD_SLACK_MARGIN      = 0.1
+
+# ----------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/global_route.tcl
