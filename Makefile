@@ -253,3 +253,6 @@ pictures: build/pictures/quarter.png build/pictures/correlator.png
 
 clean:
 	rm -rf build/quarter build/correlator
+
+# Continuous integration
+include ci.mk

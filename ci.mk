@@ -1,0 +1,30 @@
+# ----------------------------------------------------------------------
+# ci.mk    Continuous integration targets
+# ----------------------------------------------------------------------
+
+CI_CORES ?= 12
+CI_OUT   := build/ci
+
+.PHONY: ci ci-model ci-function ci-early
+
+ci: ci-model ci-function ci-flow ci-early
+
+# ----------------------------------------------------------------------
+# Reference model and generated cases
+# ----------------------------------------------------------------------
+ci-model:
+	python3 -m model.selfcheck
+
+# ----------------------------------------------------------------------
+# Sign-off function checks at both levels
+# ----------------------------------------------------------------------
+ci-function:
+	signoff run signoff/quarter.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI_OUT)/quarter_function
+	signoff run signoff/correlator.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI_OUT)/correlator_function
+
+# ----------------------------------------------------------------------
+# Constraints and taps before routing, every level
+# ----------------------------------------------------------------------
+ci-early: $(Q)/gp.def $(C)/synth/synth.v
+	signoff run signoff/quarter.toml --early $(Q)/gp.def -j $(CI_CORES) --out $(CI_OUT)/quarter_early
+	signoff run signoff/correlator.toml --early $(C)/synth/synth.v -j $(CI_CORES) --out $(CI_OUT)/correlator_early
