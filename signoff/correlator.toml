@@ -17,9 +17,18 @@ name = "quarter"
 lef  = "build/quarter/views/quarter.lef"
 lib  = { slow = "build/quarter/views/quarter_slow.lib", typical = "build/quarter/views/quarter_typ.lib", fast = "build/quarter/views/quarter_fast.lib" }
 
+# Scan flip-flops replace the plain ones after the floorplan, and the chains are
+# stitched by location after placement
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan is added and stitched by the layout flow"
+
 [files]
 synth = "build/correlator/synth/synth.v"
-def   = "build/correlator/place.def"
+def   = "build/correlator/final.def"
+gds   = "build/correlator/final.gds"
 
 # Budgets in the modes that the specification's limits leave open: the functional
 # ports keep their functional budgets in shift, and the scan ports get the east-edge

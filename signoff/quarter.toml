@@ -12,9 +12,18 @@ sdc  = ["constraints/quarter_shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# Scan flip-flops replace the plain ones after the floorplan, and the chains are
+# stitched by location after placement
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan is added and stitched by the layout flow"
+
 [files]
 synth = "build/quarter/synth/synth.v"
-def   = "build/quarter/place.def"
+def   = "build/quarter/final.def"
+gds   = "build/quarter/final.gds"
 
 # Port budgets of the partition, one set for all four placements
 [[timing.port]]
@@ -75,3 +84,24 @@ input_ns = [0.0, 10.0]
 name      = "scan_out*"
 modes     = ["shift"]
 output_ns = [0.0, 10.0]
+
+# Scan ports in functional mode keep the budgets of their chain's clock
+[[timing.port]]
+name     = "scan_in[8]"
+modes    = ["func"]
+input_ns = [0.0, 30.0]
+
+[[timing.port]]
+name      = "scan_out[8]"
+modes     = ["func"]
+output_ns = [0.0, 30.0]
+
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["func"]
+input_ns = [0.0, 5.5]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 5.5]
