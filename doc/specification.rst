@@ -175,8 +175,9 @@ Either register moves the stub lane register to edge 21 (the next crossing
 boundary), and both together also give edge 21. The constants
 ``BROADCAST_EXTRA`` and ``RETURN_EXTRA`` of the package ``correlator_pkg``
 (0 or 1) select them for all four quarters alike, so that the stub merge
-still sees one crossing. The top then advances ``crossing_phase`` and the
-read requests to match, and since the L1 write is at phase 1 and the read at
+still sees one crossing. ``crossing_phase`` never passes the reserve
+register, since a phase sent two cycles ahead could not follow an aligning
+pulse in time. The top advances the read requests to match, and since the L1 write is at phase 1 and the read at
 phase 2, list and address still meet in the same write slot. With the
 broadcast register the quarter captures the broadcast at edge 12, loads the
 correlation, stub pair and stub output registers one edge later (output at

@@ -29,10 +29,11 @@ module broadcast
   localparam logic [7:0] FIRST_EMPTY = 8'd240;
   localparam logic [7:0] SECOND_HALF = 8'd120;
 
-  // The phase leaves ahead by the registers up to the quarter's capture, which then holds the current phase.
-  // It is taken from the phase register's next value, so that the quarters follow an aligning pulse at once.
-  localparam int         PHASE_ADVANCE      = (1 + BROADCAST_EXTRA) % 3;
-  localparam logic [1:0] LAUNCH_PHASE_RESET = 2'(BROADCAST_EXTRA);
+  // The phase leaves one cycle ahead, so that the quarter's capture holds the current phase. It is taken
+  // from the phase register's next value and never passes the reserve register, because a phase sent two
+  // cycles ahead could not follow an aligning pulse in time.
+  localparam int         PHASE_ADVANCE      = 1;
+  localparam logic [1:0] LAUNCH_PHASE_RESET = 2'd0;
 
   // With the reserve register the request leaves a cycle earlier, so that the quarter still captures it in phase 1
   localparam logic [1:0] READ_LAUNCH_PHASE  = BROADCAST_EXTRA != 0 ? 2'd1 : 2'd2;
@@ -161,17 +162,17 @@ module broadcast
   // --------------------------------------------------------------------------
   // Reserve register on the way to the quarters
   // --------------------------------------------------------------------------
+  assign crossing_phase = phase_launch;
+
   if (BROADCAST_EXTRA != 0) begin : g_extra
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         strip            <= {LANES{STRIP_EMPTY}};
-        crossing_phase   <= 2'd0;
         l1_write_address <= 9'd0;
         l1_read          <= 1'b0;
         l1_read_address  <= 9'd0;
       end else begin
         strip            <= strip_launch;
-        crossing_phase   <= phase_launch;
         l1_write_address <= write_address_launch;
         l1_read          <= read_launch;
         l1_read_address  <= read_address_launch;
@@ -179,7 +180,6 @@ module broadcast
     end
   end else begin : g_direct
     assign strip            = strip_launch;
-    assign crossing_phase   = phase_launch;
     assign l1_write_address = write_address_launch;
     assign l1_read          = read_launch;
     assign l1_read_address  = read_address_launch;
