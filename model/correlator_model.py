@@ -777,7 +777,12 @@ class Run:
                 continue
             for assert_cycle, first_load, _ in self.control.resets:
                 first_sampled = -(-first_load // 3)
-                if assert_cycle < read_start and n <= first_sampled - 2:
+                # A release that ends out of step samples the crossing
+                # before first_sampled, and that crossing's stubs are free.
+                last_empty = first_sampled - 1
+                if first_load % 3 == 2:
+                    last_empty -= 1
+                if assert_cycle < read_start and n <= last_empty:
                     self.expected_lanes[n] = empty
 
     # Triggers, L1 buffer and frames

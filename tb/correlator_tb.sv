@@ -16,6 +16,7 @@ module correlator_tb;
   localparam int     LATENCY_LIMIT       = 48;
   localparam int     PRINT_LIMIT         = 40;
   localparam longint RING_OFFSET_PS      = 1250;
+  localparam longint RING_RESET_WAIT_PS  = 1000;
 
   // Both resets rise half-way through cycle -13, 12.5 cycles before edge 0,
   // so crossing 0 is the first one that starts four crossings or more after
@@ -104,6 +105,9 @@ module correlator_tb;
   int            list_words      = 0;
   int            frame_words     = 0;
   int            end_crossing    = -1;
+  int            broadcast_extra = 0;
+  int            return_extra    = 0;
+  int            stub_delay      = STUB_DELAY;
 
   bit [1919:0]   hit_table [int];
   bit [63:0]     strip_table [int];
@@ -466,7 +470,7 @@ module correlator_tb;
       bit distinct = 1'b1;
       if (stub_table[crossing] == '1)
         continue;
-      for (int back = 1; back <= STUB_DELAY + 1; back++)
+      for (int back = 1; back <= stub_delay + 1; back++)
         if (!stub_table.exists(crossing - back) ||
             stub_table[crossing - back] == stub_table[crossing])
           distinct = 1'b0;
@@ -530,6 +534,9 @@ module correlator_tb;
       // resets
       if (cycle == assert_cycle)
         power_on_n = 1'b0;
+      // The design's assertions hold from its first reset on, not from a random start
+      if (cycle == assert_cycle + 4)
+        $asserton;
       if (cycle == RELEASE_CYCLE) begin
         power_on_n    = 1'b1;
         power_on_done = 1'b1;
@@ -705,6 +712,24 @@ module correlator_tb;
     end
   endtask
 
+  // A ring reset clears ring_out at once, so it is sampled shortly after
+  // the reset falls and then at every ring_clk edge until it rises.
+  task automatic check_ring_reset();
+    forever begin
+      @(negedge ring_rst_n);
+      #(RING_RESET_WAIT_PS * 1ps);
+      while (power_on_done && !ring_rst_n) begin
+        if (ring_out !== 8'h00) begin
+          mismatch($sformatf("crossing %0d: ring_out carries 0x%02x during a ring reset",
+                             crossing_of(cycle), ring_out));
+          break;
+        end
+        @(posedge ring_clk or posedge ring_rst_n);
+        #(RING_RESET_WAIT_PS * 1ps);
+      end
+    end
+  endtask
+
   // ----------------------------------------------------------------------
   // Output checks
   // ----------------------------------------------------------------------
@@ -720,9 +745,9 @@ module correlator_tb;
                          crossing, index, start, words[0]));
       return;
     end
-    if (frame_start[index] >= 0 && frame_start[index] != start) begin
+    if (frame_start[index] >= 0 && frame_start[index] + broadcast_extra != start) begin
       mismatch($sformatf("frame %0d: start crossing expected %0d, seen %0d",
-                         index, frame_start[index], start));
+                         index, frame_start[index] + broadcast_extra, start));
       correct = 1'b0;
     end
     for (int i = 0; i < frame_words; i++) begin
@@ -769,7 +794,7 @@ module correlator_tb;
         continue;
 
       // stub lanes
-      source = crossing - STUB_DELAY;
+      source = crossing - stub_delay;
       if (stub_table.exists(source)) begin
         if (stub_lane !== stub_table[source] && stub_failed != crossing) begin
           mismatch($sformatf("crossing %0d stub_lane (stubs of crossing %0d, phase %0d): expected %016x, seen %016x",
@@ -832,6 +857,8 @@ module correlator_tb;
     longint limit_ps;
     int     last_stub;
 
+    $assertoff;
+
     // settings and case files
     if (!$value$plusargs("case=%s", case_name))
       abort("no +case=NAME given");
@@ -840,6 +867,15 @@ module correlator_tb;
     load_stimulus(stimulus_path);
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("ring_period_ns=%f", ring_period_ns));
+
+    // Either reserve register moves the stub lane register one crossing on,
+    // and the broadcast register also every frame
+    void'($value$plusargs("broadcast_extra=%d", broadcast_extra));
+    void'($value$plusargs("return_extra=%d", return_extra));
+    if (broadcast_extra < 0 || broadcast_extra > 1 || return_extra < 0 || return_extra > 1)
+      abort("+broadcast_extra and +return_extra take 0 or 1");
+    if (broadcast_extra != 0 || return_extra != 0)
+      stub_delay = STUB_DELAY + 1;
     if (slots < 6 || slots > 12)
       abort($sformatf("%s: slots %0d out of range", stimulus_path, slots));
     if (end_crossing < 0)
@@ -862,12 +898,15 @@ module correlator_tb;
     foreach (stub_table[crossing])
       last_stub = crossing;
     drain_end = end_crossing + DERANDOMIZER_FRAMES * frame_words + 12;
-    if (last_stub + STUB_DELAY + 1 > drain_end)
-      drain_end = last_stub + STUB_DELAY + 1;
+    if (last_stub + stub_delay + 1 > drain_end)
+      drain_end = last_stub + stub_delay + 1;
     limit_ps = edge0_ps + longint'(3 * (drain_end + 8)) * period_ps +
                longint'((packets.size() + 4) * (RING_TIMEOUT + 8)) * ring_period_ps;
     $display("CASE %s: S = %0d, F = %0d, %0d crossings, %0d ring packets, ring period %0.1f ns",
              case_name, slots, frame_words, end_crossing, packets.size(), ring_period_ps / 1000.0);
+    if (stub_delay != STUB_DELAY)
+      $display("CASE %s: reserve registers, broadcast %0d, return %0d", case_name,
+               broadcast_extra, return_extra);
 
     fork
       drive_clock();
@@ -875,6 +914,7 @@ module correlator_tb;
       watchdog(limit_ps);
       drive_core_side();
       run_ring_master();
+      check_ring_reset();
       check_outputs();
     join_none
 
