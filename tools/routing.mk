@@ -1,0 +1,45 @@
+# ----------------------------------------------------------------------
+# routing.mk    Router figures and the detailed routing gate
+# ----------------------------------------------------------------------
+
+# ----------------------------------------------------------------------
+# Global route figures: $(call route_summary,GRT_LOG,REPORT)
+# ----------------------------------------------------------------------
+# The router counts overflow against the adjusted capacity (GRT-9010) and
+# names the tightest area against what detailed routing can fill (GRT-9011);
+# the last of each is the route that the stage saved.
+define route_summary
+	grep -B9 "^Total " $(1) | tail -10 >> $(2)
+	grep -E "GRT-9010|GRT-9011" $(1) | tail -2 >> $(2) || true
+	overflow=$$(grep "GRT-9010" $(1) | tail -1 | sed -nE 's/.* by ([0-9]+) tracks.*/\1/p'); \
+	  echo "grt_overflow_tracks          $${overflow:-0}" >> $(2); \
+	  echo "FIGURE grt_overflow_tracks   $${overflow:-0}"
+endef
+
+# ----------------------------------------------------------------------
+# Detailed routing gate: $(call route_gate,REPORT,OVERFLOW_LIMIT,WNS_LIMIT)
+# ----------------------------------------------------------------------
+define route_gate
+	@awk -v overflow_limit=$(2) -v wns_limit=$(3) \
+	  '$$1 == "grt_overflow_tracks" { overflow = $$2; seen_overflow = 1 } \
+	   $$1 == "setup_wns_ns" { wns = $$2; seen_wns = 1 } \
+	   END { if (!seen_overflow || !seen_wns) { print "ROUTE GATE: no figures in $(1)"; exit 1 } \
+	         printf "ROUTE GATE: overflow %d tracks (limit %d), WNS %.3f ns (limit %.3f)\n", overflow, overflow_limit, wns, wns_limit; \
+	         exit (overflow > overflow_limit || wns < wns_limit) }' $(1)
+endef
+
+# ----------------------------------------------------------------------
+# Detailed route figures: $(call route_figures,DRC_REPORT,ROUTE_LOG)
+# ----------------------------------------------------------------------
+define route_figures
+	@echo "FIGURE route_violations      $$(grep -c '^violation type' $(1) || true)"
+	@echo "FIGURE antenna_nets          $$(sed -nE 's/.*ANT-0002\] Found ([0-9]+) net violations.*/\1/p' $(2) | tail -1)"
+endef
+
+# ----------------------------------------------------------------------
+# Top clock tree options: $(TOP_TREE) on the stock flow's command line
+# ----------------------------------------------------------------------
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it. At the
+# top it clocked u_quarter_0 0.5 ns before the other quarters, so the trunk is
+# bounded to keep the four quarter clock pins and the east region together.
+TOP_TREE = CTS_ARGS="-sink_clustering_size 8 -max_skew 0.15"
