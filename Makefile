@@ -8,14 +8,16 @@ SHELL       := /bin/bash
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
+include tools/routing.mk
 
-PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM         = RM_IHPSG13_1P_512x64_c2_bm_bist
 
 export SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 export FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
 export TYP_LIBS  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 export RC_SCRIPT = $(PLATFORM_DIR)/setRC.tcl
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 
 QUARTER_LIST    ?= rtl/quarter.f
 CORRELATOR_LIST ?= rtl/correlator.f
@@ -27,15 +29,22 @@ QR = $(Q)/results/ihp-sg13g2/quarter/base
 C  = build/correlator
 CR = $(C)/results/ihp-sg13g2/correlator/base
 
-QUARTER_FLOW    = flow/quarter/config.mk $(wildcard flow/quarter/*.tcl) constraints/quarter_func.sdc
+# Scripts and settings of the stages from the clock tree on, kept out of the lists of the
+# earlier stages, so that a change there restarts the flow only from the stage it touches
+LATE_FLOW       = tools/routing.mk tools/parasitics.tcl flow/post_cts.tcl flow/port_buffers.tcl flow/stage_report.tcl
+LATE_RC         = tools/parasitics.tcl
+QUARTER_FLOW    = flow/quarter/config.mk $(filter-out flow/quarter/abstract.tcl flow/quarter/global_route.tcl,$(wildcard flow/quarter/*.tcl)) \
+                  constraints/quarter_func.sdc
 CORRELATOR_FLOW = flow/correlator/config.mk $(wildcard flow/correlator/*.tcl) constraints/correlator_func.sdc
-SHARED_FLOW     = tools/tools.mk $(filter-out flow/picture.tcl,$(wildcard flow/*.tcl))
+SHARED_FLOW     = tools/tools.mk $(filter-out flow/picture.tcl $(LATE_FLOW),$(wildcard flow/*.tcl))
 
-.PHONY: all synth-quarter floorplan-quarter place-quarter abstract-quarter equivalence-quarter \
+.PHONY: all synth-quarter floorplan-quarter place-quarter cts-quarter grt-quarter route-quarter final-quarter \
+        gds-quarter views-quarter equivalence-quarter cts-correlator grt-correlator route-correlator \
+        final-correlator gds-correlator \
         synth-correlator floorplan-correlator place-correlator floorplan-check-quarter \
         floorplan-check-correlator floorplan-check-fault pictures ci-flow clean FORCE
 
-all: place-quarter abstract-quarter place-correlator
+all: gds-quarter views-quarter place-correlator
 
 # ----------------------------------------------------------------------
 # Hash stamps: a stamp is rewritten only when its inputs' content changes
@@ -55,6 +64,14 @@ endef
 # layout stitches: $(call to_netlist,ODB,NETLIST)
 define to_netlist
 	$(call layout_script,flow/write_netlist.tcl,$(2).log,ODB=$(1) NETLIST=$(2) DROP_PORTS=scan_out)
+endef
+
+# Slow and fast reports of a stage behind the clock tree:
+# $(call stage_reports,LEVEL_DIR,ODB,STAGE,PARASITICS,VARIABLES)
+define stage_reports
+	$(call layout_script,flow/stage_report.tcl,$(1)/reports/$(3)_slow.log,CORNER=slow ODB=$(2) STAGE=$(3) PARASITICS=$(4) $(5))
+	$(call layout_script,flow/stage_report.tcl,$(1)/reports/$(3)_fast.log,CORNER=fast ODB=$(2) STAGE=$(3) PARASITICS=$(4) $(5))
+	@grep -h "^FIGURE" $(1)/reports/$(3)_slow.log $(1)/reports/$(3)_fast.log
 endef
 
 # ----------------------------------------------------------------------
@@ -89,6 +106,7 @@ $(Q)/stamps/floorplan: $(Q)/synth/synth.v $(QUARTER_FLOW) $(SHARED_FLOW) FORCE
 
 $(Q)/floorplan.def: $(Q)/stamps/floorplan
 	rm -rf $(QR) $(Q)/logs $(Q)/reports
+	rm -f $(Q)/stamps/cts $(Q)/stamps/grt $(Q)/stamps/route $(Q)/stamps/views
 	$(call flow_steps,flow/quarter/config.mk,do-yosys do-1_synth do-floorplan)
 	$(call to_def,$(QR)/2_floorplan.odb,$@)
 
@@ -122,24 +140,99 @@ QUARTER_REPORT_VARS = ODB=$(QR)/3_6_place_repair_timing.odb SDC=constraints/quar
 QUARTER_CHECK_VARS  = ODB=$(QR)/3_3_place_gp.odb SDC=constraints/quarter_func.sdc LEVEL=quarter \
                       MACRO_COUNT=2 MACRO_ORIENT=MX GLOBAL_PLACEMENT=1
 
-# Views of the placed quarter, each corner in a session of its own, from constraints without drivers
+# ----------------------------------------------------------------------
+# Quarter from the clock tree to the GDS, a saved database at each stage
+# ----------------------------------------------------------------------
+QUARTER_LATE         = flow/quarter/route.mk $(LATE_FLOW) constraints/quarter_func.sdc
+QUARTER_STAGE_VARS   = SDC=constraints/quarter_func.sdc LEVEL=quarter REPORT_DIR=$(Q)/reports RC_SCRIPT=$(LATE_RC)
+QUARTER_ROUTE_LOGS   = $(Q)/logs/ihp-sg13g2/quarter/base
+QUARTER_ROUTE_REPORTS = $(Q)/reports/ihp-sg13g2/quarter/base
+
+$(Q)/stamps/cts: $(Q)/place.def $(QUARTER_LATE) FORCE
+	$(stamp)
+
+# The stock tree step starts from 3_place.odb, which is the placement before repair
+$(Q)/cts.def: $(Q)/stamps/cts
+	cp $(QR)/3_6_place_repair_timing.odb $(QR)/3_place.odb
+	$(call flow_steps,flow/quarter/route.mk,do-cts)
+	$(call to_def,$(QR)/4_cts.odb,$@)
+	$(call stage_reports,$(Q),$(QR)/4_cts.odb,cts,placement,$(QUARTER_STAGE_VARS))
+
+cts-quarter: $(Q)/cts.def
+
+$(Q)/stamps/grt: $(Q)/cts.def $(QUARTER_ROUTE) $(QUARTER_LATE) FORCE
+	$(stamp)
+
+$(Q)/grt.def: $(Q)/stamps/grt
+	$(call flow_steps,flow/quarter/route.mk,do-5_1_grt)
+	$(call to_def,$(QR)/5_1_grt.odb,$@)
+	$(call stage_reports,$(Q),$(QR)/5_1_grt.odb,grt,global_routing,$(QUARTER_STAGE_VARS))
+	$(call route_summary,$(QUARTER_ROUTE_LOGS)/5_1_grt.log,$(Q)/reports/grt_slow.txt)
+
+grt-quarter: $(Q)/grt.def
+
+# Detailed routing starts only from a global route without overflow and within 0.1 ns of setup
+ROUTE_OVERFLOW_LIMIT ?= 0
+ROUTE_WNS_LIMIT      ?= -0.1
+
+$(Q)/stamps/route: $(Q)/grt.def $(QUARTER_LATE) FORCE
+	$(stamp)
+
+$(Q)/route.def: $(Q)/stamps/route
+	$(call route_gate,$(Q)/reports/grt_slow.txt,$(ROUTE_OVERFLOW_LIMIT),$(ROUTE_WNS_LIMIT))
+	$(call flow_steps,flow/quarter/route.mk,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call to_def,$(QR)/5_route.odb,$@)
+	$(call route_figures,$(QUARTER_ROUTE_REPORTS)/5_route_drc.rpt,$(QUARTER_ROUTE_LOGS)/5_2_route.log)
+
+route-quarter: $(Q)/route.def
+
+# Final database, DEF and netlist, timed on extracted wires
+$(Q)/final.def: $(Q)/route.def
+	$(call flow_steps,flow/quarter/route.mk,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+	cp $(QR)/6_final.def $@
+	cp $(QR)/6_final.v $(Q)/final.v
+	$(call stage_reports,$(Q),$(QR)/6_final.odb,final,extracted,$(QUARTER_STAGE_VARS))
+
+final-quarter: $(Q)/final.def
+
+$(Q)/final.gds: $(Q)/final.def
+	$(call flow_steps,flow/quarter/route.mk,do-gds)
+	cp $(QR)/6_final.gds $@
+	@ls -l $@
+
+gds-quarter: $(Q)/final.gds
+
+# Views of the routed quarter, each corner in a session of its own, from constraints without drivers
 QV = $(Q)/views
 QUARTER_VIEWS = $(QV)/quarter.lef $(QV)/quarter_slow.lib $(QV)/quarter_fast.lib $(QV)/quarter_typ.lib
 
-$(Q)/stamps/abstract: $(Q)/place.def flow/quarter/abstract.tcl FORCE
+# Views come from the final quarter; CI takes them from the placed quarter (QUARTER_VIEW_STAGE = place)
+QUARTER_VIEW_STAGE ?= final
+ifeq ($(QUARTER_VIEW_STAGE),place)
+QUARTER_VIEW_SOURCE = $(Q)/place.def
+QUARTER_VIEW_ODB    = $(QR)/3_6_place_repair_timing.odb
+QUARTER_VIEW_RC     = placement
+else
+QUARTER_VIEW_SOURCE = $(Q)/final.def
+QUARTER_VIEW_ODB    = $(QR)/6_final.odb
+QUARTER_VIEW_RC     = extracted
+endif
+
+$(Q)/stamps/views: $(QUARTER_VIEW_SOURCE) flow/quarter/abstract.tcl constraints/quarter_func.sdc FORCE
 	$(stamp)
 
-$(QUARTER_VIEWS) &: $(Q)/stamps/abstract
+$(QUARTER_VIEWS) &: $(Q)/stamps/views
 	@mkdir -p $(QV)
 	grep -v "set_driving_cell" constraints/quarter_func.sdc > $(QV)/quarter_views.sdc
 	$(call layout_script,flow/quarter/abstract.tcl,$(QV)/slow.log,CORNER=slow $(QUARTER_VIEW_VARS))
 	$(call layout_script,flow/quarter/abstract.tcl,$(QV)/fast.log,CORNER=fast $(QUARTER_VIEW_VARS))
 	$(call layout_script,flow/quarter/abstract.tcl,$(QV)/typ.log,CORNER=typ $(QUARTER_VIEW_VARS))
+	@grep -h "^FIGURE" $(QV)/slow.log $(QV)/fast.log $(QV)/typ.log
 	@ls -l $(QV)/quarter.lef $(QV)/quarter_*.lib
 
-QUARTER_VIEW_VARS = ODB=$(QR)/3_6_place_repair_timing.odb VIEW_SDC=$(QV)/quarter_views.sdc VIEW_DIR=$(QV)
+QUARTER_VIEW_VARS = ODB=$(QUARTER_VIEW_ODB) PARASITICS=$(QUARTER_VIEW_RC) VIEW_SDC=$(QV)/quarter_views.sdc VIEW_DIR=$(QV)
 
-abstract-quarter: $(QUARTER_VIEWS)
+views-quarter: $(QUARTER_VIEWS)
 
 # Equivalence of the placed netlist with the RTL
 $(Q)/placed.v: $(Q)/place.def
@@ -203,6 +296,7 @@ $(C)/stamps/floorplan: $(C)/synth/synth.v $(QUARTER_VIEWS) $(CORRELATOR_FLOW) $(
 
 $(C)/floorplan.def: $(C)/stamps/floorplan
 	rm -rf $(CR) $(C)/logs $(C)/reports
+	rm -f $(C)/stamps/cts $(C)/stamps/grt $(C)/stamps/route
 	$(call flow_steps,flow/correlator/config.mk,do-yosys do-1_synth do-floorplan)
 	$(call to_def,$(CR)/2_floorplan.odb,$@)
 
@@ -232,6 +326,64 @@ CORRELATOR_CHECK_VARS  = ODB=$(CR)/3_6_place_repair_timing.odb SDC=constraints/c
                          MACRO_COUNT=5 BLOCK_SLOW_LIBS=$(QV)/quarter_slow.lib
 
 place-correlator: $(C)/place.def
+
+# ----------------------------------------------------------------------
+# Correlator from the clock tree to the GDS
+# ----------------------------------------------------------------------
+CORRELATOR_LATE        = flow/correlator/route.mk $(LATE_FLOW) \
+                         constraints/correlator_func.sdc $(QUARTER_VIEWS)
+CORRELATOR_STAGE_VARS  = SDC=constraints/correlator_func.sdc LEVEL=correlator REPORT_DIR=$(C)/reports RC_SCRIPT=$(LATE_RC) \
+                         BLOCK_SLOW_LIBS=$(QV)/quarter_slow.lib BLOCK_FAST_LIBS=$(QV)/quarter_fast.lib
+CORRELATOR_ROUTE_LOGS    = $(C)/logs/ihp-sg13g2/correlator/base
+CORRELATOR_ROUTE_REPORTS = $(C)/reports/ihp-sg13g2/correlator/base
+
+$(C)/stamps/cts: $(C)/place.def $(CORRELATOR_LATE) FORCE
+	$(stamp)
+
+$(C)/cts.def: $(C)/stamps/cts
+	cp $(CR)/3_6_place_repair_timing.odb $(CR)/3_place.odb
+	$(call flow_steps,flow/correlator/route.mk,do-cts $(TOP_TREE))
+	$(call to_def,$(CR)/4_cts.odb,$@)
+	$(call stage_reports,$(C),$(CR)/4_cts.odb,cts,placement,$(CORRELATOR_STAGE_VARS))
+
+cts-correlator: $(C)/cts.def
+
+$(C)/stamps/grt: $(C)/cts.def $(CORRELATOR_ROUTE) $(CORRELATOR_LATE) FORCE
+	$(stamp)
+
+$(C)/grt.def: $(C)/stamps/grt
+	$(call flow_steps,flow/correlator/route.mk,do-5_1_grt)
+	$(call to_def,$(CR)/5_1_grt.odb,$@)
+	$(call stage_reports,$(C),$(CR)/5_1_grt.odb,grt,global_routing,$(CORRELATOR_STAGE_VARS))
+	$(call route_summary,$(CORRELATOR_ROUTE_LOGS)/5_1_grt.log,$(C)/reports/grt_slow.txt)
+
+grt-correlator: $(C)/grt.def
+
+$(C)/stamps/route: $(C)/grt.def $(CORRELATOR_LATE) FORCE
+	$(stamp)
+
+$(C)/route.def: $(C)/stamps/route
+	$(call route_gate,$(C)/reports/grt_slow.txt,$(ROUTE_OVERFLOW_LIMIT),$(ROUTE_WNS_LIMIT))
+	$(call flow_steps,flow/correlator/route.mk,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call to_def,$(CR)/5_route.odb,$@)
+	$(call route_figures,$(CORRELATOR_ROUTE_REPORTS)/5_route_drc.rpt,$(CORRELATOR_ROUTE_LOGS)/5_2_route.log)
+
+route-correlator: $(C)/route.def
+
+$(C)/final.def: $(C)/route.def
+	$(call flow_steps,flow/correlator/route.mk,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+	cp $(CR)/6_final.def $@
+	cp $(CR)/6_final.v $(C)/final.v
+	$(call stage_reports,$(C),$(CR)/6_final.odb,final,extracted,$(CORRELATOR_STAGE_VARS))
+
+final-correlator: $(C)/final.def
+
+$(C)/final.gds: $(C)/final.def $(Q)/final.gds
+	$(call flow_steps,flow/correlator/route.mk,do-gds)
+	cp $(CR)/6_final.gds $@
+	@ls -l $@
+
+gds-correlator: $(C)/final.gds
 
 floorplan-check-correlator: $(C)/place.def
 	$(call floorplan_check,correlator,$(CORRELATOR_LEFS),$<,$(C)/reports/place_floorplan.log,--chains)

@@ -25,6 +25,11 @@ ci-function:
 # ----------------------------------------------------------------------
 # Constraints and taps before routing, every level
 # ----------------------------------------------------------------------
-ci-early: $(Q)/gp.def $(C)/synth/synth.v
+# The top is synthesized against the views of the placed quarter here, so that CI stops at placement
+ci-early:
+	$(MAKE) --no-print-directory QUARTER_VIEW_STAGE=place ci-early-levels
+
+.PHONY: ci-early-levels
+ci-early-levels: $(Q)/gp.def $(C)/synth/synth.v
 	signoff run signoff/quarter.toml --early $(Q)/gp.def -j $(CI_CORES) --out $(CI_OUT)/quarter_early
 	signoff run signoff/correlator.toml --early $(C)/synth/synth.v -j $(CI_CORES) --out $(CI_OUT)/correlator_early

@@ -9,12 +9,26 @@ foreach lib $::env([string toupper $corner]_LIBS) {
 read_db $::env(ODB)
 read_sdc $::env(VIEW_SDC)
 source $::env(RC_SCRIPT)
-estimate_parasitics -placement
+if {$::env(PARASITICS) eq "placement"} {
+    estimate_parasitics -placement
+} else {
+    set_propagated_clock [all_clocks]
+    extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+}
 
-# The model carries the partition's own clock latency, not the source's
+# The model carries the partition's own clock tree, not the source's latency
 set_clock_latency -source 0 [all_clocks]
+
+# Mean arrival at the registers, which the top balances its trunk against
+set ::clock_tree_built 1
+foreach clock {clk ring_clk} {
+    puts [format "FIGURE %s_%s_latency_ns %.3f" $corner $clock [mean_clock_arrival $clock]]
+}
+
 write_timing_model -library_name quarter_$corner -cell_name quarter $::env(VIEW_DIR)/quarter_$corner.lib
 
+# Shapes are merged, not whole layers blocked: the supply rails overhang the outline,
+# so a blocked layer would reach past the pins and shut them in
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/quarter.lef
+    write_abstract_lef $::env(VIEW_DIR)/quarter.lef
 }

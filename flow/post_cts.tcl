@@ -1,0 +1,24 @@
+# ----------------------------------------------------------------------
+# post_cts.tcl    Timing repair behind the built clock tree
+# ----------------------------------------------------------------------
+
+# The port budgets count from the mean arrival at the registers, which only the
+# built tree gives, so the constraints are read again before any repair.
+set ::clock_tree_built 1
+read_sdc $::env(TIMING_SDC)
+set_propagated_clock [all_clocks]
+source flow/port_buffers.tcl
+estimate_parasitics -placement
+
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+
+# Setup and hold repair at both corners, then legal placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_worst_slack -max
+report_worst_slack -min

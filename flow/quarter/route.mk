@@ -1,0 +1,28 @@
+# ----------------------------------------------------------------------
+# route.mk    Quarter settings from the clock tree on
+# ----------------------------------------------------------------------
+
+include flow/quarter/config.mk
+
+# Wire estimates that follow the extraction rules, from the clock tree on
+export LAYER_PARASITICS_FILE = tools/parasitics.tcl
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+# The library's fanout limit of 8 binds the tree too
+export CTS_CLUSTER_SIZE       = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = flow/post_cts.tcl
+# Sign-off times the slow corner with 12% more wire capacitance than the nominal
+# extraction, which cost the long nets of the first layout 0.5 ns
+export SETUP_SLACK_MARGIN     = 0.6
+export TIMING_SDC             = constraints/quarter_func.sdc
+
+# ----------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+# Decap cells break rule M1.b, so only plain fill cells are placed
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
