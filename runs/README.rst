@@ -27,6 +27,9 @@ Run    Level       S       Stage      WNS ns  TNS ns  Hold    Overflow  DRC  Cel
 006    quarter     8       placed     +0.765  0       +0.063  1,159     -    30,275     0.540  overflow swings with the netlist
 007    quarter     6       placed     +0.493  0       +0.058  16        -    27,379     0.524  hit and port registers anchored
 007    correlator  6       placed     -0.000  0       +0.080  6         -    18,496     0.459  eight exit lockup latches borrow
+008    quarter     6       final      +0.569  0       +0.097  22 (grt)  0    28,867     0.540  nominal extraction (004_routing)
+008    correlator  6       final      +0.567  0       +0.087  4 (grt)   0    18,883     0.460  bounded top tree (004_routing)
+009    quarter     6       sign-off   -0.178  -0.437  +0.046  -         0    28,666     0.538  first layout, FAIL (003_quarter_signoff)
 =====  ==========  ======  =========  ======  ======  ======  ========  ===  =========  =====  ========================================
 
 Cells of a placed run count every instance but fill and taps. Run 002 had
