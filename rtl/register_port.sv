@@ -72,8 +72,10 @@ module register_port
   // --------------------------------------------------------------------------
   // Reply registers, cleared by no reset
   // --------------------------------------------------------------------------
+  // The reply holds still while the core is in reset, so that a reset that
+  // starts while the ring side samples a reply cannot change it under that edge.
   always_ff @(posedge clk) begin
-    if (answer) begin
+    if (answer && rst_n) begin
       if (!fresh) begin
         status_code <= STATUS_RESET[1:0];
         read_data   <= 8'h00;
