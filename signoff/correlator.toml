@@ -25,6 +25,60 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan is added and stitched by the layout flow"
 
+# Reset synchronizers
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.first_stage", "u_core_reset.second_stage"]
+modes  = ["func"]
+reason = "rst_n is asynchronous and released after two clk edges (specification section 2.3)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset.first_stage", "u_ring_reset.second_stage"]
+modes  = ["func"]
+reason = "ring_rst_n is asynchronous and released after two ring_clk edges (specification section 2.3)"
+
+# The quarters' synchronizers lie inside the blocks, where this check does not
+# look, and the quarter's own sign-off verifies them
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+to     = ["u_quarter_*.rst_n", "u_quarter_*.ring_rst_n"]
+modes  = ["func"]
+reason = "each quarter synchronizes both raw resets itself (specification section 2.3)"
+
+# In test_mode the reset pins drive every register directly, so that scan
+# controls them
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses every reset synchronizer (specification section 2.3)"
+
+# Ring handshake
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.request", "u_top_config.u_register_port.acknowledge"]
+reason = "four-phase handshake, request into clk and acknowledge into ring_clk through two flip-flops each (specification section 6.2)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset.second_stage"]
+to     = ["u_ring_node.u_core_ready_sync.first_stage"]
+reason = "the ring side synchronizes the core reset and ends a request that meets it with status 0x02 (specification section 6.2)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.address", "u_ring_node.write", "u_ring_node.data_word"]
+reason = "address, write and write data are held from before request rises until acknowledge is seen, and the core side uses them only behind the synchronized request (specification section 6.2)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_top_config.u_register_port.read_data", "u_top_config.u_register_port.status_code"]
+reason = "read data and status are loaded before acknowledge rises and held while it is high, and the ring side takes them only behind the synchronized acknowledge (specification section 6.2)"
+
 [files]
 synth = "build/correlator/synth/synth.v"
 def   = "build/correlator/final.def"
