@@ -408,3 +408,4 @@ clean:
 
 # Continuous integration
 include ci.mk
+include tools/reset_x.mk

@@ -5,9 +5,9 @@
 CI_CORES ?= 12
 CI_OUT   := build/ci
 
-.PHONY: ci ci-model ci-function ci-early
+.PHONY: ci ci-model ci-function ci-early ci-reset
 
-ci: ci-model ci-function ci-flow ci-early
+ci: ci-model ci-function ci-flow ci-early ci-reset
 
 # ----------------------------------------------------------------------
 # Reference model and generated cases
@@ -33,3 +33,10 @@ ci-early:
 ci-early-levels: $(Q)/gp.def $(C)/synth/synth.v
 	signoff run signoff/quarter.toml --early $(Q)/gp.def -j $(CI_CORES) --out $(CI_OUT)/quarter_early
 	signoff run signoff/correlator.toml --early $(C)/synth/synth.v -j $(CI_CORES) --out $(CI_OUT)/correlator_early
+
+# ----------------------------------------------------------------------
+# Four-state reset check, and its run on a copy with a lost reset
+# ----------------------------------------------------------------------
+ci-reset:
+	$(MAKE) --no-print-directory reset-x-check
+	$(MAKE) --no-print-directory reset-x-fault
