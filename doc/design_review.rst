@@ -86,12 +86,12 @@ S3     high      A reserve register on the           Fixed: all nine SRAMs write
                  crossing n's list at crossing       so list and address meet with   and ``workload`` with each
                  n-1's address.                      or without the register         reserve register, all pass
                                                      (specification 3.2, 3.3).
-S4     medium    A balanced trunk of about 4 ns to   Already handled: port budgets   sign-off port budgets and
-                 the farthest quarter seemed to use  count from the mean clock       clock checks (not yet
-                 up the east outputs' 3.3 ns         arrival at the port registers,  run)
+S4     medium    A balanced trunk of about 4 ns to   Already handled: port budgets   top clock tree and
+                 the farthest quarter seemed to use  count from the mean clock       placed timing, run 008
+                 up the east outputs' 3.3 ns         arrival at the port registers,  (3.6 ns insertion, WNS
                  budget, and hits changing at 0 ns   so insertion delay moves the
-                 seemed to need 4 ns of hold delay.  reference, not the budget
-                                                     (specification 8.4).
+                 seemed to need 4 ns of hold delay.  reference, not the budget       +0.567 ns); the top's
+                                                     (specification 8.4).            sign-off not yet run
 S5     medium    A ring reset cannot undo a write    Fixed: a ring reset returns no  ``ring_reset``
                  that the core already made, so      status; a started write
                  "error and no write" could not      completes whole, and software
@@ -102,7 +102,8 @@ S5     medium    A ring reset cannot undo a write    Fixed: a ring reset returns
 3 Findings of the runs
 ======================
 
-The runs above found one more fault, in a configuration that is not in use.
+The runs and the crossing list found two more faults, the first in a
+configuration that is not in use.
 
 =====  ========  ==================================  ==============================  =========================
 Id     Severity  Failing case                        Fix                             Covered by
@@ -113,6 +114,10 @@ T1     medium    With the broadcast reserve          ``crossing_phase`` never pa
                  an aligning pulse: the first                                        expected values around
                  crossing after a core reset lost                                    resets are not shifted)
                  its stubs.
+T2     low       A core reset starting while the     The reply registers hold still  none: found by reading;
+                 ring side sampled a reply rewrote   while the core is in reset.     the race needs a reset
+                 the status under that edge, so a                                    edge inside the ring's
+                 packet could return 0x00 or 0x03.                                   sampling window
 =====  ========  ==================================  ==============================  =========================
 
 4 Runs
