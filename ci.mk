@@ -16,11 +16,11 @@ ci-model:
 	python3 -m model.selfcheck
 
 # ----------------------------------------------------------------------
-# Sign-off function checks at both levels
+# Sign-off function checks at both levels, coverage included
 # ----------------------------------------------------------------------
 ci-function:
-	signoff run signoff/quarter.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI_OUT)/quarter_function
-	signoff run signoff/correlator.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI_OUT)/correlator_function
+	signoff run signoff/quarter.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/quarter_function
+	signoff run signoff/correlator.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/correlator_function
 
 # ----------------------------------------------------------------------
 # Constraints and taps before routing, every level
