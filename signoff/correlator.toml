@@ -1,3 +1,7 @@
+# ======================================================================
+# correlator.toml : sign-off configuration of the top level
+# ======================================================================
+
 include = "signoff/correlator.limits.toml"
 design  = "designs/correlator.json"
 

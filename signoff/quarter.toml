@@ -1,3 +1,7 @@
+# ======================================================================
+# quarter.toml : sign-off configuration of the quarter partition
+# ======================================================================
+
 include = "signoff/quarter.limits.toml"
 design  = "designs/quarter.json"
 
@@ -67,8 +71,8 @@ reason = "read data and status are loaded before acknowledge rises and held whil
 
 [files]
 synth = "build/quarter/synth/synth.v"
-def   = "build/quarter/final.def"
-gds   = "build/quarter/final.gds"
+def   = "build/quarter/eco.def"
+gds   = "build/quarter/eco.gds"
 
 # Port budgets of the partition, one set for all four placements
 [[timing.port]]
