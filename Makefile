@@ -33,13 +33,13 @@ CR = $(C)/results/ihp-sg13g2/correlator/base
 # earlier stages, so that a change there restarts the flow only from the stage it touches
 LATE_FLOW       = tools/routing.mk tools/parasitics.tcl flow/post_cts.tcl flow/port_buffers.tcl flow/stage_report.tcl
 LATE_RC         = tools/parasitics.tcl
-QUARTER_FLOW    = flow/quarter/config.mk $(filter-out flow/quarter/abstract.tcl flow/quarter/global_route.tcl,$(wildcard flow/quarter/*.tcl)) \
+QUARTER_FLOW    = flow/quarter/config.mk $(filter-out flow/quarter/abstract.tcl flow/quarter/global_route.tcl flow/quarter/eco.tcl,$(wildcard flow/quarter/*.tcl)) \
                   constraints/quarter_func.sdc
 CORRELATOR_FLOW = flow/correlator/config.mk $(wildcard flow/correlator/*.tcl) constraints/correlator_func.sdc
 SHARED_FLOW     = tools/tools.mk $(filter-out flow/picture.tcl $(LATE_FLOW),$(wildcard flow/*.tcl))
 
 .PHONY: all synth-quarter floorplan-quarter place-quarter cts-quarter grt-quarter route-quarter final-quarter \
-        gds-quarter views-quarter equivalence-quarter cts-correlator grt-correlator route-correlator \
+        gds-quarter views-quarter eco-quarter equivalence-quarter cts-correlator grt-correlator route-correlator \
         final-correlator gds-correlator \
         synth-correlator floorplan-correlator place-correlator floorplan-check-quarter \
         floorplan-check-correlator floorplan-check-fault pictures ci-flow clean FORCE
@@ -201,6 +201,31 @@ $(Q)/final.gds: $(Q)/final.def
 	@ls -l $@
 
 gds-quarter: $(Q)/final.gds
+
+# ----------------------------------------------------------------------
+# Setup ECO on the routed quarter, timed as sign-off times the slow corner
+# ----------------------------------------------------------------------
+include flow/quarter/eco.mk
+
+QE = $(Q)/results/ihp-sg13g2/quarter/eco
+
+$(Q)/stamps/eco: $(Q)/final.def flow/quarter/eco.tcl flow/quarter/eco.mk $(QUARTER_ROUTE) FORCE
+	$(stamp)
+
+# The final report and GDS run as the stock flow's steps on an own variant
+$(Q)/eco.def: $(Q)/stamps/eco
+	rm -rf $(QE) && mkdir -p $(QE)
+	$(call layout_script,flow/quarter/eco.tcl,$(Q)/reports/eco.log,ODB=$(QR)/6_final.odb SDC=constraints/quarter_func.sdc ECO_DIR=$(QE) ECO_REPORT=$(Q)/reports/eco.txt)
+	@grep "^ECO" $(Q)/reports/eco.log
+	cp $(QR)/6_final.sdc $(QE)/6_1_fill.sdc
+	cp $(QR)/6_final.sdc $(QE)/6_final.sdc
+	$(call flow_steps,flow/quarter/route.mk,FLOW_VARIANT=eco do-6_report do-gds)
+	cp $(QE)/6_final.def $@
+	cp $(QE)/6_final.v $(Q)/eco.v
+	cp $(QE)/6_final.gds $(Q)/eco.gds
+	$(call stage_reports,$(Q),$(QE)/6_final.odb,eco,extracted,$(QUARTER_STAGE_VARS))
+
+eco-quarter: $(Q)/eco.def
 
 # Views of the routed quarter, each corner in a session of its own, from constraints without drivers
 QV = $(Q)/views
