@@ -30,6 +30,9 @@ Run    Level       S       Stage      WNS ns  TNS ns  Hold    Overflow  DRC  Cel
 008    quarter     6       final      +0.569  0       +0.097  22 (grt)  0    28,867     0.540  nominal extraction (004_routing)
 008    correlator  6       final      +0.567  0       +0.087  4 (grt)   0    18,883     0.460  bounded top tree (004_routing)
 009    quarter     6       sign-off   -0.178  -0.437  +0.046  -         0    28,666     0.538  first layout, FAIL (003_quarter_signoff)
+010    quarter     6       final      +0.537  0       +0.090  51 (grt)  0    29,297     0.541  rebuilt on the current RTL (005_eco)
+010    quarter     6       sign-off   -0.139  -0.204  +0.047  -         -    29,297     0.541  --only slack,electrical
+011    quarter     6       eco        +0.097  0       +0.048  -         0    29,297     0.541  sign-off figures after the ECO (005_eco)
 =====  ==========  ======  =========  ======  ======  ======  ========  ===  =========  =====  ========================================
 
 Cells of a placed run count every instance but fill and taps. Run 002 had
