@@ -98,6 +98,31 @@ proc first_sync_stage {inst} {
     if {[is_flop $source]} {
         return [expr {[clock_root [pin_net $source CLK]] ne $own_root}]
     }
+    return [foreign_cone $source $own_root 4]
+}
+
+# Whether a gate's inputs reach a flip-flop of another clock within a few gates, as the test
+# bypass multiplexer of a reset synchronizer does in front of a synchronizer of another domain
+proc foreign_cone {inst own_root depth} {
+    if {$depth == 0 || [is_flop $inst]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set source [source_inst [$iterm getNet]]
+        if {$source eq "NULL"} {
+            continue
+        }
+        if {[is_flop $source]} {
+            if {[clock_root [pin_net $source CLK]] ne $own_root} {
+                return 1
+            }
+        } elseif {[foreign_cone $source $own_root [expr {$depth - 1}]]} {
+            return 1
+        }
+    }
     return 0
 }
 
