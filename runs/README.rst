@@ -33,6 +33,7 @@ Run    Level       S       Stage      WNS ns  TNS ns  Hold    Overflow  DRC  Cel
 010    quarter     6       final      +0.537  0       +0.090  51 (grt)  0    29,297     0.541  rebuilt on the current RTL (005_eco)
 010    quarter     6       sign-off   -0.139  -0.204  +0.047  -         -    29,297     0.541  --only slack,electrical
 011    quarter     6       eco        +0.097  0       +0.048  -         0    29,297     0.541  sign-off figures after the ECO (005_eco)
+012    quarter     6       sign-off   +0.097  0       +0.048  -         0    29,297     0.541  whole run, 27 pass, crossings open (006)
 =====  ==========  ======  =========  ======  ======  ======  ========  ===  =========  =====  ========================================
 
 Cells of a placed run count every instance but fill and taps. Run 002 had
