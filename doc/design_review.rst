@@ -102,7 +102,7 @@ S5     medium    A ring reset cannot undo a write    Fixed: a ring reset returns
 3 Findings of the runs
 ======================
 
-The runs and the crossing list found two more faults, the first in a
+The runs and the crossing list found three more faults, the first in a
 configuration that is not in use.
 
 =====  ========  ==================================  ==============================  =========================
@@ -118,6 +118,13 @@ T2     low       A core reset starting while the     The reply registers hold st
                  ring side sampled a reply rewrote   while the core is in reset.     the race needs a reset
                  the status under that edge, so a                                    edge inside the ring's
                  packet could return 0x00 or 0x03.                                   sampling window
+T3     medium    The quarter's register read ran     Core-side copies of the         ring reads of ``capacity``,
+                 from the ring side's address        request, and a register stage   ``seams``, ``core_reset``,
+                 through the 68-byte mask mux        by each group of eight mask     ``ring_reset``, ``latency``,
+                 into the reply: 8.4 ns against      bytes (specification 6.2).      ``sync_lanes``; timing in
+                 the 8.333 ns crossing bound                                         the quarter's sign-off
+                 (run 013, -0.404 ns after the
+                 ECO).
 =====  ========  ==================================  ==============================  =========================
 
 4 Runs

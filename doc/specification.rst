@@ -499,9 +499,13 @@ idle words until a new header arrives.
 A node reaches its core registers through a four-phase handshake. The ring
 side holds ``address``, ``write`` and ``write data`` in registers that no
 reset clears, then raises ``request``. The core side synchronizes
-``request`` and, on its rising edge, makes the access, loads ``read data``
-and the status into registers that no reset clears, and raises
-``acknowledge``. The ring side synchronizes ``acknowledge``, sends the
+``request`` and, on its rising edge, copies ``address``, ``write`` and
+``write data`` into core-side registers that no reset clears. It makes the
+access from those copies in the next ``clk`` cycle, loads ``read data`` and
+the status into registers that no reset clears, and raises ``acknowledge``,
+one ``clk`` edge after the access starts at the top and two in the quarter,
+whose mask read passes a register stage next to each group of eight mask
+bytes. No path of the register bank crosses between the clocks. The ring side synchronizes ``acknowledge``, sends the
 packet on and lowers ``request``. The core side lowers ``acknowledge`` when
 it sees ``request`` low. The ring side starts a new request only while the
 synchronized ``acknowledge`` is low.

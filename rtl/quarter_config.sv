@@ -42,7 +42,11 @@ module quarter_config
   logic       access_valid;
   logic       store;
 
-  register_port u_port (
+  // The mask read passes a register stage of its own, so the reply comes one
+  // edge later than at the top
+  register_port #(
+    .READ_LATENCY (2)
+  ) u_port (
     .clk               (clk),
     .rst_n             (rst_n),
     .request           (request),
@@ -165,13 +169,39 @@ module quarter_config
   // --------------------------------------------------------------------------
   // Read
   // --------------------------------------------------------------------------
+  // The mask bytes lie along the whole quarter, so their read mux is cut in
+  // two. Registers next to each group of eight bytes follow the low address
+  // bits every cycle, and the reply takes the group that the high bits name
+  // one edge later, while the address is held for the whole access.
+  localparam int MASK_GROUPS = (MASK_BYTES + 7) / 8;
+
   logic [1023:0] mask_space;
+  logic [127:0]  group_space;
   logic [7:0]    mask_byte;
   logic [4:0]    offset_read;
 
   // Bytes past MASK67 read as zero and are never selected
-  assign mask_space  = {{(1024-ROWS*VISIBLE_COLUMNS){1'b0}}, mask};
-  assign mask_byte   = mask_space[8*access_address[6:0] +: 8];
+  assign mask_space = {{(1024-ROWS*VISIBLE_COLUMNS){1'b0}}, mask};
+
+  for (genvar group = 0; group < 16; group++) begin : g_read_group
+    if (group < MASK_GROUPS) begin : g_used
+      logic [7:0] value;
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          value <= 8'h00;
+        end else begin
+          value <= mask_space[8*(8*group + 32'(access_address[2:0])) +: 8];
+        end
+      end
+
+      assign group_space[8*group +: 8] = value;
+    end else begin : g_unused
+      assign group_space[8*group +: 8] = 8'h00;
+    end
+  end
+
+  assign mask_byte   = group_space[8*access_address[6:3] +: 8];
   assign offset_read = row_offset[OFFSET_BITS*access_address[3:0] +: OFFSET_BITS];
 
   always_comb begin

@@ -4,7 +4,10 @@
 
 module register_port
   import correlator_pkg::*;
-(
+#(
+  // clk edges from the start of the access to the edge that loads the reply
+  parameter int READ_LATENCY = 1
+) (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       request,
@@ -26,7 +29,13 @@ module register_port
   logic       request_before;
   logic       answer;
   logic       fresh;
+  logic       busy;
+  logic [1:0] busy_cycles;
+  logic       reply;
   logic [1:0] status_code;
+  logic       core_write;
+  logic [7:0] core_address;
+  logic [7:0] core_write_data;
 
   // --------------------------------------------------------------------------
   // Request edge
@@ -44,30 +53,60 @@ module register_port
     .synchronized (request_now)
   );
 
-  assign answer = request_now & ~acknowledge;
+  assign answer = request_now & ~acknowledge & ~busy;
   assign fresh  = ~request_before;
-  assign access = answer & fresh;
 
+  // --------------------------------------------------------------------------
+  // Access sequence
+  // --------------------------------------------------------------------------
+  // A fresh request is copied into the core side first, so that the access
+  // and the read run from clk registers and no bank path crosses the clocks.
+  // The access takes the cycle after the copy, and the reply is loaded
+  // READ_LATENCY edges after the access starts.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_before <= 1'b1;
       acknowledge    <= 1'b0;
+      busy           <= 1'b0;
+      busy_cycles    <= '0;
     end else begin
       request_before <= request_now;
       if (!request_now) begin
         acknowledge <= 1'b0;
-      end else if (answer) begin
+      end else if (answer && !fresh) begin
+        acknowledge <= 1'b1;
+      end else if (reply) begin
         acknowledge <= 1'b1;
       end
+      if (answer && fresh) begin
+        busy        <= 1'b1;
+        busy_cycles <= '0;
+      end else if (reply) begin
+        busy <= 1'b0;
+      end else if (busy) begin
+        busy_cycles <= busy_cycles + 2'd1;
+      end
+    end
+  end
+
+  assign access = busy && busy_cycles == 2'd0;
+  assign reply  = busy && busy_cycles == 2'(READ_LATENCY - 1);
+
+  // Cleared by no reset, like the ring side's copies
+  always_ff @(posedge clk) begin
+    if (answer && fresh && rst_n) begin
+      core_write      <= write;
+      core_address    <= address;
+      core_write_data <= write_data;
     end
   end
 
   // --------------------------------------------------------------------------
   // Bank access
   // --------------------------------------------------------------------------
-  assign access_write      = write;
-  assign access_address    = address;
-  assign access_write_data = write_data;
+  assign access_write      = core_write;
+  assign access_address    = core_address;
+  assign access_write_data = core_write_data;
 
   // --------------------------------------------------------------------------
   // Reply registers, cleared by no reset
@@ -75,16 +114,16 @@ module register_port
   // The reply holds still while the core is in reset, so that a reset that
   // starts while the ring side samples a reply cannot change it under that edge.
   always_ff @(posedge clk) begin
-    if (answer && rst_n) begin
-      if (!fresh) begin
+    if (rst_n) begin
+      if (answer && !fresh) begin
         status_code <= STATUS_RESET[1:0];
         read_data   <= 8'h00;
-      end else if (!access_valid) begin
+      end else if (reply && !access_valid) begin
         status_code <= STATUS_REFUSED[1:0];
         read_data   <= 8'h00;
-      end else begin
+      end else if (reply) begin
         status_code <= STATUS_DONE[1:0];
-        read_data   <= write ? 8'h00 : access_read_data;
+        read_data   <= core_write ? 8'h00 : access_read_data;
       end
     end
   end
