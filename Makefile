@@ -35,7 +35,8 @@ LATE_FLOW       = tools/routing.mk tools/parasitics.tcl flow/post_cts.tcl flow/p
 LATE_RC         = tools/parasitics.tcl
 QUARTER_FLOW    = flow/quarter/config.mk $(filter-out flow/quarter/abstract.tcl flow/quarter/global_route.tcl flow/quarter/eco.tcl,$(wildcard flow/quarter/*.tcl)) \
                   constraints/quarter_func.sdc
-CORRELATOR_FLOW = flow/correlator/config.mk $(wildcard flow/correlator/*.tcl) constraints/correlator_func.sdc
+CORRELATOR_FLOW = flow/correlator/config.mk $(wildcard flow/correlator/*.tcl) constraints/correlator_func.sdc \
+                  constraints/correlator_flow.sdc
 SHARED_FLOW     = tools/tools.mk $(filter-out flow/picture.tcl $(LATE_FLOW),$(wildcard flow/*.tcl))
 
 .PHONY: all synth-quarter floorplan-quarter place-quarter cts-quarter grt-quarter route-quarter final-quarter \
@@ -225,21 +226,24 @@ $(Q)/eco.def: $(Q)/stamps/eco
 	cp $(QE)/6_final.gds $(Q)/eco.gds
 	$(call stage_reports,$(Q),$(QE)/6_final.odb,eco,extracted,$(QUARTER_STAGE_VARS))
 
+$(Q)/eco.gds $(Q)/eco.v: $(Q)/eco.def
+
 eco-quarter: $(Q)/eco.def
 
 # Views of the routed quarter, each corner in a session of its own, from constraints without drivers
 QV = $(Q)/views
 QUARTER_VIEWS = $(QV)/quarter.lef $(QV)/quarter_slow.lib $(QV)/quarter_fast.lib $(QV)/quarter_typ.lib
 
-# Views come from the final quarter; CI takes them from the placed quarter (QUARTER_VIEW_STAGE = place)
+# Views come from the quarter after its ECO, the layout that is signed off and goes into the
+# top's GDS; CI takes them from the placed quarter (QUARTER_VIEW_STAGE = place)
 QUARTER_VIEW_STAGE ?= final
 ifeq ($(QUARTER_VIEW_STAGE),place)
 QUARTER_VIEW_SOURCE = $(Q)/place.def
 QUARTER_VIEW_ODB    = $(QR)/3_6_place_repair_timing.odb
 QUARTER_VIEW_RC     = placement
 else
-QUARTER_VIEW_SOURCE = $(Q)/final.def
-QUARTER_VIEW_ODB    = $(QR)/6_final.odb
+QUARTER_VIEW_SOURCE = $(Q)/eco.def
+QUARTER_VIEW_ODB    = $(QE)/6_final.odb
 QUARTER_VIEW_RC     = extracted
 endif
 
@@ -356,7 +360,7 @@ place-correlator: $(C)/place.def
 # Correlator from the clock tree to the GDS
 # ----------------------------------------------------------------------
 CORRELATOR_LATE        = flow/correlator/route.mk $(LATE_FLOW) \
-                         constraints/correlator_func.sdc $(QUARTER_VIEWS)
+                         constraints/correlator_func.sdc constraints/correlator_flow.sdc $(QUARTER_VIEWS)
 CORRELATOR_STAGE_VARS  = SDC=constraints/correlator_func.sdc LEVEL=correlator REPORT_DIR=$(C)/reports RC_SCRIPT=$(LATE_RC) \
                          BLOCK_SLOW_LIBS=$(QV)/quarter_slow.lib BLOCK_FAST_LIBS=$(QV)/quarter_fast.lib
 CORRELATOR_ROUTE_LOGS    = $(C)/logs/ihp-sg13g2/correlator/base
@@ -403,7 +407,7 @@ $(C)/final.def: $(C)/route.def
 
 final-correlator: $(C)/final.def
 
-$(C)/final.gds: $(C)/final.def $(Q)/final.gds
+$(C)/final.gds: $(C)/final.def $(Q)/eco.gds
 	$(call flow_steps,flow/correlator/route.mk,do-gds)
 	cp $(CR)/6_final.gds $@
 	@ls -l $@
@@ -433,4 +437,5 @@ clean:
 
 # Continuous integration
 include ci.mk
+
 include tools/reset_x.mk

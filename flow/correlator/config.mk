@@ -15,7 +15,7 @@ VIEWS = build/quarter/views
 # Netlist, constraints and corners
 # ----------------------------------------------------------------------
 export SYNTH_NETLIST_FILES = build/correlator/synth/synth.v
-export SDC_FILE            = constraints/correlator_func.sdc
+export SDC_FILE            = constraints/correlator_flow.sdc
 
 SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
 export ADDITIONAL_LEFS      = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(SRAM).lef $(VIEWS)/quarter.lef
@@ -59,4 +59,4 @@ export HOLD_SLACK_MARGIN      = 0.1
 # ----------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------
-export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/pre_global_route.tcl

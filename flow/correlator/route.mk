@@ -19,7 +19,7 @@ export POST_CTS_TCL           = flow/post_cts.tcl
 # Sign-off times the slow corner with 12% more wire capacitance than the nominal
 # extraction, which cost the long nets of the first layout 0.5 ns
 export SETUP_SLACK_MARGIN     = 0.6
-export TIMING_SDC             = constraints/correlator_func.sdc
+export TIMING_SDC             = constraints/correlator_flow.sdc
 
 # ----------------------------------------------------------------------
 # Routing and fill
@@ -30,4 +30,4 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # The routed quarter's layout goes into the top's GDS
-export ADDITIONAL_GDS += build/quarter/final.gds
+export ADDITIONAL_GDS += build/quarter/eco.gds

@@ -3,9 +3,11 @@
 # ----------------------------------------------------------------------
 
 # Set here and not with the layers, because placement reads them too and swells cells for them.
-# Metal3 keeps more of its tracks than Metal2, because the quarter is six times wider than high
-# and its overflow is horizontal, in the via stacks of the TopMetal1 straps across the north band.
+# The quarter is six times wider than high and its overflow is horizontal, on Metal3 and
+# Metal5, in the via stacks of the TopMetal1 straps across the north band. Run 010's route
+# left 15 and 14 tracks over the adjusted capacity there, all of them on edges with free
+# tracks, so those two layers keep less in reserve than Metal2.
 set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal5 0.10
