@@ -7,11 +7,12 @@
 # ----------------------------------------------------------------------
 # The router counts overflow against the adjusted capacity (GRT-9010) and
 # names the tightest area against what detailed routing can fill (GRT-9011);
-# the last of each is the route that the stage saved.
+# the last of each is the route that the stage saved. A route without overflow
+# prints no GRT-9010 line.
 define route_summary
 	grep -B9 "^Total " $(1) | tail -10 >> $(2)
 	grep -E "GRT-9010|GRT-9011" $(1) | tail -2 >> $(2) || true
-	overflow=$$(grep "GRT-9010" $(1) | tail -1 | sed -nE 's/.* by ([0-9]+) tracks.*/\1/p'); \
+	overflow=$$(grep "GRT-9010" $(1) | tail -1 | sed -nE 's/.* by ([0-9]+) tracks.*/\1/p' || true); \
 	  echo "grt_overflow_tracks          $${overflow:-0}" >> $(2); \
 	  echo "FIGURE grt_overflow_tracks   $${overflow:-0}"
 endef
