@@ -37,7 +37,9 @@ QUARTER_FLOW    = flow/quarter/config.mk $(filter-out flow/quarter/abstract.tcl 
                   constraints/quarter_func.sdc
 CORRELATOR_FLOW = flow/correlator/config.mk $(wildcard flow/correlator/*.tcl) constraints/correlator_func.sdc \
                   constraints/correlator_flow.sdc
-SHARED_FLOW     = tools/tools.mk $(filter-out flow/picture.tcl $(LATE_FLOW),$(wildcard flow/*.tcl))
+# Scripts that only read finished layouts restart no stage
+CHECK_SCRIPTS   = flow/picture.tcl flow/flat_timing.tcl flow/clock_report.tcl
+SHARED_FLOW     = tools/tools.mk $(filter-out $(CHECK_SCRIPTS) $(LATE_FLOW),$(wildcard flow/*.tcl))
 
 .PHONY: all synth-quarter floorplan-quarter place-quarter cts-quarter grt-quarter route-quarter final-quarter \
         gds-quarter views-quarter eco-quarter equivalence-quarter cts-correlator grt-correlator route-correlator \
@@ -290,14 +292,16 @@ ci-flow: $(Q)/gp.v
 	$(MAKE) --no-print-directory floorplan-check-fault
 	$(call prove,quarter,$(Q)/synth,$(Q)/gp.v,$(Q)/equivalence_gp,$(SLOW_LIBS))
 
-# The floorplan check on a copy of the quarter with one SRAM turned R0 and the
-# l1_valid pin moved to the south edge: it passes only if the check fails on both
+# The floorplan check on a copy of the quarter with one SRAM turned R0, the
+# l1_valid pin moved to the south edge and the rows of its north half removed:
+# it passes only if the check fails on all three
 FAULT = build/floorplan_fault
 
 floorplan-check-fault: $(Q)/gp.def
 	@mkdir -p $(FAULT)
 	sed -E -e '0,/ $(SRAM) \+ FIXED \( ([0-9]+) ([0-9]+) \) FS ;/s// $(SRAM) + FIXED ( \1 \2 ) N ;/' \
-	  -e '/^ *- l1_valid /,/;/s/\+ FIXED \( ([0-9]+) [0-9]+ \) [NSEWF]+ ;/+ FIXED ( \1 400 ) N ;/' $< > $(FAULT)/quarter.def
+	  -e '/^ *- l1_valid /,/;/s/\+ FIXED \( ([0-9]+) [0-9]+ \) [NSEWF]+ ;/+ FIXED ( \1 400 ) N ;/' $< \
+	  | awk '/^ROW / && $$5 > 230000 { next } { print }' > $(FAULT)/quarter.def
 	! cmp -s $< $(FAULT)/quarter.def
 	python3 flow/floorplan_check.py --level quarter --def $(FAULT)/quarter.def $(foreach lef,$(QUARTER_LEFS),--lef $(lef)) \
 	  --config flow/quarter/config.mk --route-layers flow/quarter/route_layers.tcl --global-placement --chains \
@@ -306,6 +310,7 @@ floorplan-check-fault: $(Q)/gp.def
 	test $$status -eq 1 \
 	  && grep -q "^CHECK macros: FAIL .* is N, not FS (MX)" $(FAULT)/check.log \
 	  && grep -q "^CHECK pin_sides: FAIL .*l1_valid on the south edge" $(FAULT)/check.log \
+	  && grep -q "^CHECK utilization: FAIL .*utilization 1\.[0-9]" $(FAULT)/check.log \
 	  && echo "Floorplan check failed on the broken copy, as it must"
 
 # ----------------------------------------------------------------------
@@ -437,5 +442,5 @@ clean:
 
 # Continuous integration
 include ci.mk
-
 include tools/reset_x.mk
+include tools/flat.mk
