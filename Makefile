@@ -35,7 +35,8 @@ LATE_FLOW       = tools/routing.mk tools/parasitics.tcl flow/post_cts.tcl flow/p
 LATE_RC         = tools/parasitics.tcl
 QUARTER_FLOW    = flow/quarter/config.mk $(filter-out flow/quarter/abstract.tcl flow/quarter/global_route.tcl flow/quarter/eco.tcl,$(wildcard flow/quarter/*.tcl)) \
                   constraints/quarter_func.sdc
-CORRELATOR_FLOW = flow/correlator/config.mk $(wildcard flow/correlator/*.tcl) constraints/correlator_func.sdc \
+CORRELATOR_LATE_TCL = flow/correlator/global_route.tcl flow/correlator/pre_global_route.tcl flow/correlator/boundary_diodes.tcl
+CORRELATOR_FLOW = flow/correlator/config.mk $(filter-out $(CORRELATOR_LATE_TCL),$(wildcard flow/correlator/*.tcl)) constraints/correlator_func.sdc \
                   constraints/correlator_flow.sdc
 # Scripts that only read finished layouts restart no stage
 CHECK_SCRIPTS   = flow/picture.tcl flow/flat_timing.tcl flow/clock_report.tcl
@@ -343,7 +344,7 @@ $(C)/place.def: $(C)/stamps/place
 	$(call flow_steps,flow/correlator/config.mk,do-place do-3_6_place_repair_timing)
 	$(call to_def,$(CR)/3_6_place_repair_timing.odb,$@)
 	$(call layout_script,flow/report.tcl,$(C)/reports/place_dp_slow.log,CORNER=slow $(CORRELATOR_REPORT_VARS) ODB=$(CR)/3_5_place_dp.odb STAGE=place_dp)
-	$(call layout_script,flow/report.tcl,$(C)/reports/place_slow.log,CORNER=slow ROUTE_SETTINGS="$(CORRELATOR_ROUTE)" $(CORRELATOR_REPORT_VARS))
+	$(call layout_script,flow/report.tcl,$(C)/reports/place_slow.log,CORNER=slow ROUTE_SETTINGS="flow/correlator/route_layers.tcl flow/correlator/global_route.tcl" $(CORRELATOR_REPORT_VARS))
 	grep -A10 "Final congestion report" $(C)/reports/place_slow.log >> $(C)/reports/place_slow.txt
 	$(call layout_script,flow/report.tcl,$(C)/reports/place_fast.log,CORNER=fast $(CORRELATOR_REPORT_VARS))
 	$(call layout_script,flow/checks.tcl,$(C)/reports/place_checks.log,$(CORRELATOR_CHECK_VARS))
@@ -351,7 +352,7 @@ $(C)/place.def: $(C)/stamps/place
 	@grep -h -E "^Total|Tightest" $(C)/reports/place_slow.log
 	@grep -E "^(CHECK|CHECKS)" $(C)/reports/place_checks.log
 
-CORRELATOR_ROUTE       = flow/correlator/route_layers.tcl flow/correlator/global_route.tcl
+CORRELATOR_ROUTE       = flow/correlator/route_layers.tcl $(CORRELATOR_LATE_TCL)
 CORRELATOR_REPORT_VARS = ODB=$(CR)/3_6_place_repair_timing.odb SDC=constraints/correlator_func.sdc LEVEL=correlator \
                          PLACE_LOG=$(C)/logs/ihp-sg13g2/correlator/base/3_3_place_gp.log \
                          STAGE=place REPORT_DIR=$(C)/reports \
@@ -443,4 +444,5 @@ clean:
 # Continuous integration
 include ci.mk
 include tools/reset_x.mk
+include tools/scan_shift.mk
 include tools/flat.mk
