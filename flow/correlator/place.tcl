@@ -15,7 +15,9 @@ foreach inst [$block getInsts] {
 }
 odb::dbBlockage_create $block [$die xMin] [$die yMin] [$die xMax] $quarter_top
 
-# A band over the quarters' north edges is kept half empty for their 3,400 pins
-set band [expr {round(20.0 * $dbu)}]
+# A band over the quarters' north edges is kept half empty for their 3,400 pins. At 20 um,
+# run 016's global route still overflowed up to 45 um above the pin cluster in the middle of
+# u_quarter_2, where the shared logic begins.
+set band [expr {round(40.0 * $dbu)}]
 set blockage [odb::dbBlockage_create $block [$die xMin] $quarter_top [$die xMax] [expr {$quarter_top + $band}]]
 $blockage setMaxDensity 50.0
