@@ -34,7 +34,7 @@ CR = $(C)/results/ihp-sg13g2/correlator/base
 LATE_FLOW       = tools/routing.mk tools/parasitics.tcl flow/post_cts.tcl flow/port_buffers.tcl flow/stage_report.tcl
 LATE_RC         = tools/parasitics.tcl
 QUARTER_FLOW    = flow/quarter/config.mk $(filter-out flow/quarter/abstract.tcl flow/quarter/global_route.tcl flow/quarter/eco.tcl,$(wildcard flow/quarter/*.tcl)) \
-                  constraints/quarter_func.sdc
+                  constraints/quarter_func.sdc constraints/quarter_flow.sdc
 CORRELATOR_LATE_TCL = flow/correlator/global_route.tcl flow/correlator/pre_global_route.tcl flow/correlator/boundary_diodes.tcl
 CORRELATOR_FLOW = flow/correlator/config.mk $(filter-out $(CORRELATOR_LATE_TCL),$(wildcard flow/correlator/*.tcl)) constraints/correlator_func.sdc \
                   constraints/correlator_flow.sdc
@@ -147,7 +147,7 @@ QUARTER_CHECK_VARS  = ODB=$(QR)/3_3_place_gp.odb SDC=constraints/quarter_func.sd
 # ----------------------------------------------------------------------
 # Quarter from the clock tree to the GDS, a saved database at each stage
 # ----------------------------------------------------------------------
-QUARTER_LATE         = flow/quarter/route.mk $(LATE_FLOW) constraints/quarter_func.sdc
+QUARTER_LATE         = flow/quarter/route.mk $(LATE_FLOW) constraints/quarter_func.sdc constraints/quarter_flow.sdc
 QUARTER_STAGE_VARS   = SDC=constraints/quarter_func.sdc LEVEL=quarter REPORT_DIR=$(Q)/reports RC_SCRIPT=$(LATE_RC)
 QUARTER_ROUTE_LOGS   = $(Q)/logs/ihp-sg13g2/quarter/base
 QUARTER_ROUTE_REPORTS = $(Q)/reports/ihp-sg13g2/quarter/base

@@ -19,6 +19,8 @@ export POST_CTS_TCL           = flow/post_cts.tcl
 # Sign-off times the slow corner with 12% more wire capacitance than the nominal
 # extraction, which cost the long nets of the first layout 0.5 ns
 export SETUP_SLACK_MARGIN     = 0.6
+# The same 12% brought one net of run 018 to 315 fF against a 300 fF limit
+export CAP_MARGIN             = 15
 export TIMING_SDC             = constraints/correlator_flow.sdc
 
 # ----------------------------------------------------------------------

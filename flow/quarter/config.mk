@@ -14,7 +14,7 @@ HOOKS = flow/quarter
 # Netlist, constraints and corners
 # ----------------------------------------------------------------------
 export SYNTH_NETLIST_FILES = build/quarter/synth/synth.v
-export SDC_FILE            = constraints/quarter_func.sdc
+export SDC_FILE            = constraints/quarter_flow.sdc
 
 SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
 export ADDITIONAL_LEFS      = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(SRAM).lef

@@ -17,7 +17,7 @@ export POST_CTS_TCL           = flow/post_cts.tcl
 # Sign-off times the slow corner with 12% more wire capacitance than the nominal
 # extraction, which cost the long nets of the first layout 0.5 ns
 export SETUP_SLACK_MARGIN     = 0.6
-export TIMING_SDC             = constraints/quarter_func.sdc
+export TIMING_SDC             = constraints/quarter_flow.sdc
 
 # ----------------------------------------------------------------------
 # Routing and fill
