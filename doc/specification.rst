@@ -629,6 +629,32 @@ consume the output time of the stub and L1 lanes; the integrator aligns the
 receiving registers to that arrival, which the timing views give.
 ``ring_clk`` follows the same path with its own small trees.
 
+8.5 Outline
+-----------
+
+Each outline follows from its level's synthesized netlist at the frozen RTL
+(``flow/outline.tcl``). Flip-flops count at the area of their scan twins,
+and the cells grow by the share that placement adds in port buffers and
+repairs, as measured on the last placement (7% in the quarter, 18% at the
+top). The width is fixed, and the height is the smallest whole number of
+3.78 um rows that keeps utilization at or under the target. The SRAM's
+outline counts as 150,102 um2 and the quarter's as its outline area.
+
+=========================  ==============  ==============
+Figure                     Quarter         Top
+=========================  ==============  ==============
+Cell area, synthesis       388,632 um2     312,275 um2
+Cell area, placed          415,836 um2     368,484 um2
+Macro area                 300,205 um2     5,673,590 um2
+Utilization target         52%             46%
+Width                      2,970.00 um     12,000.00 um
+Height (rows)              464.94 um (123) 1,096.20 um (290)
+Die area                   1,380,872 um2   13,154,400 um2
+Utilization at that size   51.9%           45.9%
+=========================  ==============  ==============
+
+The top's macro area holds its SRAM and the four quarter outlines.
+
 9 Derived figures
 =================
 
