@@ -73,8 +73,8 @@ S1     high      Four triggers in any 150 crossings  Fixed: the window rule is  
                  offering only triggers within the   and it is not one crossing      ``latency``
                  rule.                               after another. Frames carry
                                                      only the used list bits (26
-                                                     words at S = 6), and six frames
-                                                     drop 0.03% at 750 kHz
+                                                     words at S = 6), and six
+                                                     frames drop 0.03% at 750 kHz
                                                      (specification 9.2).
 S2     high      Row 4 with pixels 29 and 30 and     Fixed: flags merge in z only    ``seams`` (the shape at
                  row 5 with pixel 30 gave one        at equal centroids, so every z  the seam and one column
@@ -108,7 +108,7 @@ configuration that is not in use.
 =====  ========  ==================================  ==============================  =========================
 Id     Severity  Failing case                        Fix                             Covered by
 =====  ========  ==================================  ==============================  =========================
-T1     medium    With the broadcast reserve          ``crossing_phase`` never passes ``tests/reserve_run.sh``
+T1     medium    With the broadcast reserve          ``crossing_phase`` bypasses     ``tests/reserve_run.sh``
                  register, the phase was sent two    the reserve register            (``core_reset`` with the
                  cycles ahead and could not follow   (specification 3.2).            register is not run: its
                  an aligning pulse: the first                                        expected values around
@@ -123,8 +123,12 @@ T3     medium    The quarter's register read ran     Core-side copies of the    
                  through the 68-byte mask mux        by each group of eight mask     ``ring_reset``, ``latency``,
                  into the reply: 8.4 ns against      bytes (specification 6.2).      ``sync_lanes``; timing in
                  the 8.333 ns crossing bound                                         the quarter's sign-off
-                 (run 013, -0.404 ns after the
-                 ECO).
+                 (run 013, -0.404 ns after the       Each write enable of the
+                 ECO). As clk paths, the write       quarter is decoded into a
+                 enables then missed the clock       register of its own.
+                 gates, whose clock comes 0.5 ns
+                 ahead (runs 020 and 022, -1.05
+                 ns at global route).
 =====  ========  ==================================  ==============================  =========================
 
 4 Runs

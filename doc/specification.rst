@@ -505,7 +505,9 @@ access from those copies in the next ``clk`` cycle, loads ``read data`` and
 the status into registers that no reset clears, and raises ``acknowledge``,
 one ``clk`` edge after the access starts at the top and two in the quarter,
 whose mask read passes a register stage next to each group of eight mask
-bytes. No path of the register bank crosses between the clocks. The ring side synchronizes ``acknowledge``, sends the
+bytes. The quarter also registers each decoded write enable ahead of its
+clock gate, so a write takes effect at the edge that loads the reply. No
+path of the register bank crosses between the clocks. The ring side synchronizes ``acknowledge``, sends the
 packet on and lowers ``request``. The core side lowers ``acknowledge`` when
 it sees ``request`` low. The ring side starts a new request only while the
 synchronized ``acknowledge`` is low.
@@ -640,18 +642,19 @@ top). The width is fixed, and the height is the smallest whole number of
 3.78 um rows that keeps utilization at or under the target. The SRAM's
 outline counts as 150,102 um2 and the quarter's as its outline area.
 
-=========================  ==============  ==============
-Figure                     Quarter         Top
-=========================  ==============  ==============
-Cell area, synthesis       388,632 um2     312,275 um2
-Cell area, placed          415,836 um2     368,484 um2
-Macro area                 300,205 um2     5,673,590 um2
-Utilization target         52%             46%
-Width                      2,970.00 um     12,000.00 um
-Height (rows)              464.94 um (123) 1,096.20 um (290)
-Die area                   1,380,872 um2   13,154,400 um2
-Utilization at that size   51.9%           45.9%
-=========================  ==============  ==============
+=========================  ================  ================
+Figure                     Quarter           Top
+=========================  ================  ================
+Cell area, synthesis       388,632 um2       312,275 um2
+Cell area, placed          415,836 um2       368,484 um2
+Macro area                 300,205 um2       5,673,590 um2
+Utilization target         52%               46%
+Width                      2,970.00 um       12,000.00 um
+Height                     464.94 um         1,096.20 um
+Rows                       123               290
+Die area                   1,380,872 um2     13,154,400 um2
+Utilization at that size   51.9%             45.9%
+=========================  ================  ================
 
 The top's macro area holds its SRAM and the four quarter outlines.
 

@@ -81,6 +81,34 @@ module quarter_config
   assign store               = access & access_write & writable;
 
   // --------------------------------------------------------------------------
+  // Write enables
+  // --------------------------------------------------------------------------
+  // The clock gates lie along the whole quarter and take their clock ahead of
+  // the registers, so each enable is decoded into a register of its own and
+  // the write lands one edge after the access, with the reply.
+  localparam int STORE_TARGETS = MASK_BYTES + 2 + ROWS;
+
+  logic [STORE_TARGETS-1:0] store_next;
+  logic [STORE_TARGETS-1:0] store_selected;
+
+  for (genvar byte_index = 0; byte_index < MASK_BYTES; byte_index++) begin : g_mask_store
+    assign store_next[byte_index] = store && access_address == 8'(byte_index);
+  end
+  assign store_next[MASK_BYTES]     = store && access_address == WIDTH_CUT_ADDRESS;
+  assign store_next[MASK_BYTES + 1] = store && access_address == WINDOW_ADDRESS;
+  for (genvar row = 0; row < ROWS; row++) begin : g_offset_store
+    assign store_next[MASK_BYTES + 2 + row] = store && row_offset_selected && access_address[3:0] == 4'(row);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_selected <= '0;
+    end else begin
+      store_selected <= store_next;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Mask bytes
   // --------------------------------------------------------------------------
   for (genvar byte_index = 0; byte_index < MASK_BYTES; byte_index++) begin : g_mask
@@ -89,7 +117,7 @@ module quarter_config
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (store && access_address == 8'(byte_index)),
+      .enable      (store_selected[byte_index]),
       .test_enable (test_mode),
       .gated_clk   (byte_clk)
     );
@@ -113,7 +141,7 @@ module quarter_config
 
   clock_gate u_width_cut_gate (
     .clk         (clk),
-    .enable      (store && access_address == WIDTH_CUT_ADDRESS),
+    .enable      (store_selected[MASK_BYTES]),
     .test_enable (test_mode),
     .gated_clk   (width_cut_clk)
   );
@@ -128,7 +156,7 @@ module quarter_config
 
   clock_gate u_window_gate (
     .clk         (clk),
-    .enable      (store && access_address == WINDOW_ADDRESS),
+    .enable      (store_selected[MASK_BYTES + 1]),
     .test_enable (test_mode),
     .gated_clk   (window_clk)
   );
@@ -150,7 +178,7 @@ module quarter_config
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (store && row_offset_selected && access_address[3:0] == 4'(row)),
+      .enable      (store_selected[MASK_BYTES + 2 + row]),
       .test_enable (test_mode),
       .gated_clk   (offset_clk)
     );
