@@ -25,33 +25,33 @@ crossing n takes cycles 3n to 3n+2 (phases 0 to 2).
 The top's ports are listed below. Input and output delays count from the
 mean clock arrival at the port registers.
 
-================  =====  ====  ======  =========  ===================================
-Port              Dir    Bits  Edge    Timing     Function
-================  =====  ====  ======  =========  ===================================
-``hit``           in     1920  north   4.5 ns     pixel ``hit[16c+r]``, column c,
-                                                  row r; sampled at the edge that
-                                                  starts phase 0
-``strip_lane``    in     64    east    3.3 ns     lane i in bits 8i+7:8i, sampled at
-                                                  the edge that starts phase 0
-``trigger``       in     1     east    3.3 ns     high in the phase 0 cycle of a
-                                                  triggered crossing
-``crossing_sync`` in     1     east    3.3 ns     high in every phase 0 cycle
-``stub_lane``     out    64    east    3.3 ns     stub k in bits 16k+15:16k, loaded
-                                                  at the edge that starts phase 0
-``l1_lane``       out    16    east    3.3 ns     one frame word a crossing, loaded
-                                                  at the edge that starts phase 0
-``ring_in``       in     8     east    30 ns      ring words on ``ring_clk``
-``ring_out``      out    8     east    30 ns      ring words on ``ring_clk``
-``clk``           in     1     east               core clock, 120 MHz
-``ring_clk``      in     1     east               ring clock, 10 MHz
-``rst_n``         in     1     east    async      core reset, active low
-``ring_rst_n``    in     1     east    async      ring reset, active low
-``scan_en``       in     1     east    static     1 in ``shift``
-``test_mode``     in     1     east    static     1 in ``shift``
-``scan_in``       in     9     east    10 ns      chains 0-7 on ``clk``, 8 on
-                                                  ``ring_clk`` (``shift``)
-``scan_out``      out    9     east    10 ns      as ``scan_in``
-================  =====  ====  ======  =========  ===================================
+=================  =====  ====  ======  =========  ===================================
+Port               Dir    Bits  Edge    Timing     Function
+=================  =====  ====  ======  =========  ===================================
+``hit``            in     1920  north   4.5 ns     pixel ``hit[16c+r]``, column c,
+                                                   row r; sampled at the edge that
+                                                   starts phase 0
+``strip_lane``     in     64    east    3.3 ns     lane i in bits 8i+7:8i, sampled at
+                                                   the edge that starts phase 0
+``trigger``        in     1     east    3.3 ns     high in the phase 0 cycle of a
+                                                   triggered crossing
+``crossing_sync``  in     1     east    3.3 ns     high in every phase 0 cycle
+``stub_lane``      out    64    east    3.3 ns     stub k in bits 16k+15:16k, loaded
+                                                   at the edge that starts phase 0
+``l1_lane``        out    16    east    3.3 ns     one frame word a crossing, loaded
+                                                   at the edge that starts phase 0
+``ring_in``        in     8     east    30 ns      ring words on ``ring_clk``
+``ring_out``       out    8     east    30 ns      ring words on ``ring_clk``
+``clk``            in     1     east               core clock, 120 MHz
+``ring_clk``       in     1     east               ring clock, 10 MHz
+``rst_n``          in     1     east    async      core reset, active low
+``ring_rst_n``     in     1     east    async      ring reset, active low
+``scan_en``        in     1     east    static     1 in ``shift``
+``test_mode``      in     1     east    static     1 in ``shift``
+``scan_in``        in     9     east    10 ns      chains 0-7 on ``clk``, 8 on
+                                                   ``ring_clk`` (``shift``)
+``scan_out``       out    9     east    10 ns      as ``scan_in``
+=================  =====  ====  ======  =========  ===================================
 
 2.2 Sampling and output timing
 ------------------------------
@@ -86,28 +86,28 @@ budget for the quarter is one set for all four placements: 5.5 ns of the
 8.333 ns period for the top's part of the broadcast, stub and L1 paths and
 5.0 ns on the hits.
 
-=======================  =====  =========  ========================================
-Port                     Dir    Bits       Function
-=======================  =====  =========  ========================================
-``hit``                  in     480        own columns, ``hit[16c+r]``, c = 0-29
-``hit_west``             in     32         columns 30q-2 (15:0), 30q-1 (31:16)
-``hit_east``             in     32         columns 30q+30 (15:0), 30q+31 (31:16)
-``strip``                in     72         lane j in bits 9j+8:9j, 9-bit two's
-                                           complement, 0x100 empty
-``crossing_phase``       in     2          phase of the cycle after the capture
-                                           edge
-``l1_write_address``     in     9          address of the crossing being written
-``l1_read``              in     1          read request, captured in a phase 1
-                                           cycle
-``l1_read_address``      in     9          address of the read
-``stub``                 out    16S        list entry k in bits 16k+15:16k
-``l1_data``              out    32         L1 list, four words, bits 31:0 first
-``l1_valid``             out    1          high with each ``l1_data`` word
-``ring_in``, ``ring_out``  in/out  8, 8    ring words on ``ring_clk``
-``quarter_index``        in     2          strap: 0 west to 3 east
-``clk`` ... ``test_mode``  in   1 each     as at the top
-``scan_in``, ``scan_out``  in/out  9, 9    as at the top
-=======================  =====  =========  ========================================
+===========================  ======  =========  ========================================
+Port                         Dir     Bits       Function
+===========================  ======  =========  ========================================
+``hit``                      in      480        own columns, ``hit[16c+r]``, c = 0-29
+``hit_west``                 in      32         columns 30q-2 (15:0), 30q-1 (31:16)
+``hit_east``                 in      32         columns 30q+30 (15:0), 30q+31 (31:16)
+``strip``                    in      72         lane j in bits 9j+8:9j, 9-bit two's
+                                                complement, 0x100 empty
+``crossing_phase``           in      2          phase of the cycle after the capture
+                                                edge
+``l1_write_address``         in      9          address of the crossing being written
+``l1_read``                  in      1          read request, captured in a phase 1
+                                                cycle
+``l1_read_address``          in      9          address of the read
+``stub``                     out     16S        list entry k in bits 16k+15:16k
+``l1_data``                  out     32         L1 list, four words, bits 31:0 first
+``l1_valid``                 out     1          high with each ``l1_data`` word
+``ring_in``, ``ring_out``    in/out  8, 8       ring words on ``ring_clk``
+``quarter_index``            in      2          strap: 0 west to 3 east
+``clk`` ... ``test_mode``    in      1 each     as at the top
+``scan_in``, ``scan_out``    in/out  9, 9       as at the top
+===========================  ======  =========  ========================================
 
 For crossing n the quarter samples its hits at edge 3n, captures the
 broadcast of crossing n at edge 3n+11, writes its L1 list at edge 3n+13 and

@@ -50,14 +50,14 @@ Result
 
 The following table compares the run before and after the fix.
 
-==================  ==================  ====================
-Figure              Run 006 (S = 8)     Run 007 (S = 6)
-==================  ==================  ====================
-WNS after repair    +0.765 ns           +0.493 ns
-Hold                +0.063 ns           +0.058 ns
-Utilization         0.540               0.524
-Overflow            1,159 (5.3% > 100%) 16 (0.4% > 100%)
-==================  ==================  ====================
+==================  ===================  ====================
+Figure              Run 006 (S = 8)      Run 007 (S = 6)
+==================  ===================  ====================
+WNS after repair    +0.765 ns            +0.493 ns
+Hold                +0.063 ns            +0.058 ns
+Utilization         0.540                0.524
+Overflow            1,159 (5.3% > 100%)  16 (0.4% > 100%)
+==================  ===================  ====================
 
 The 16 tracks left are single tracks on strap columns over the SRAMs; the
 router reports free tracks beside all of them. Detailed routing was not run

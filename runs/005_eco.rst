@@ -48,12 +48,12 @@ cells are legalized with every other cell locked, their nets' wires are
 removed and routed again incrementally, and the fill, final report and GDS
 follow.
 
-==============  ===============  ======  ======================================
-Cell            Change           Load    Endpoint
-==============  ===============  ======  ======================================
-rebuffer4972    buf_2 -> buf_8   393 fF  read_data[0], -0.144 -> +0.587 ns
-_20235_         nor2_1 -> nor2_2 143 fF  read_data[7], -0.089 -> +0.451 ns
-==============  ===============  ======  ======================================
+==============  ================  ======  ======================================
+Cell            Change            Load    Endpoint
+==============  ================  ======  ======================================
+rebuffer4972    buf_2 -> buf_8    393 fF  read_data[0], -0.144 -> +0.587 ns
+_20235_         nor2_1 -> nor2_2  143 fF  read_data[7], -0.089 -> +0.451 ns
+==============  ================  ======  ======================================
 
 Five nets were routed again, with no marker and no antenna violation.
 
