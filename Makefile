@@ -147,7 +147,8 @@ QUARTER_CHECK_VARS  = ODB=$(QR)/3_3_place_gp.odb SDC=constraints/quarter_func.sd
 # ----------------------------------------------------------------------
 # Quarter from the clock tree to the GDS, a saved database at each stage
 # ----------------------------------------------------------------------
-QUARTER_LATE         = flow/quarter/route.mk $(LATE_FLOW) constraints/quarter_func.sdc constraints/quarter_flow.sdc
+QUARTER_LATE         = flow/quarter/route.mk $(LATE_FLOW) constraints/quarter_func.sdc constraints/quarter_flow.sdc \
+                       constraints/quarter_shift.sdc
 QUARTER_STAGE_VARS   = SDC=constraints/quarter_func.sdc LEVEL=quarter REPORT_DIR=$(Q)/reports RC_SCRIPT=$(LATE_RC)
 QUARTER_ROUTE_LOGS   = $(Q)/logs/ihp-sg13g2/quarter/base
 QUARTER_ROUTE_REPORTS = $(Q)/reports/ihp-sg13g2/quarter/base
@@ -196,6 +197,8 @@ $(Q)/final.def: $(Q)/route.def
 	cp $(QR)/6_final.def $@
 	cp $(QR)/6_final.v $(Q)/final.v
 	$(call stage_reports,$(Q),$(QR)/6_final.odb,final,extracted,$(QUARTER_STAGE_VARS))
+	$(call layout_script,flow/stage_report.tcl,$(Q)/reports/final_shift_slow.log,CORNER=slow ODB=$(QR)/6_final.odb STAGE=final_shift PARASITICS=extracted $(QUARTER_STAGE_VARS) SDC=constraints/quarter_shift.sdc)
+	@grep -h "^FIGURE setup" $(Q)/reports/final_shift_slow.log
 
 final-quarter: $(Q)/final.def
 
@@ -429,14 +432,29 @@ floorplan-check-correlator: $(C)/place.def
 OPENROAD      = openroad
 PICTURE_WIDTH = 1200
 
-build/pictures/%.png: build/%/place.def flow/picture.tcl
+build/pictures/%_placed.png: build/%/place.def flow/picture.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen LEFS="$(if $(filter correlator,$*),$(CORRELATOR_LEFS),$(QUARTER_LEFS))" \
 	  DEF=$< WIDTH=$(PICTURE_WIDTH) PICTURE=$@ $(OPENROAD) -no_init -exit flow/picture.tcl > $@.log 2>&1 \
 	  || { tail -20 $@.log; exit 1; }
 	@test -s $@ && ls -l $@
 
-pictures: build/pictures/quarter.png build/pictures/correlator.png
+# Routed layouts: the quarter after its ECO, the top as routed
+define routed_picture
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen LEFS="$(1)" DEF=$(2) WIDTH=$(PICTURE_WIDTH) PICTURE=$@ \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	@test -s $@ && ls -l $@
+endef
+
+build/pictures/quarter_routed.png: $(Q)/eco.def flow/picture.tcl
+	$(call routed_picture,$(QUARTER_LEFS),$<)
+
+build/pictures/correlator_routed.png: $(C)/final.def flow/picture.tcl
+	$(call routed_picture,$(CORRELATOR_LEFS),$<)
+
+pictures: build/pictures/quarter_placed.png build/pictures/correlator_placed.png \
+          build/pictures/quarter_routed.png build/pictures/correlator_routed.png
 
 clean:
 	rm -rf build/quarter build/correlator

@@ -6,8 +6,9 @@
 # The quarter is six times wider than high and its overflow is horizontal, on Metal3 and
 # Metal5, in the via stacks of the TopMetal1 straps across the north band. Run 010's route
 # left 15 and 14 tracks over the adjusted capacity there, all of them on edges with free
-# tracks, so those two layers keep less in reserve than Metal2.
+# tracks, so those two layers keep less in reserve than Metal2. Run 020 left one Metal3 edge one
+# track over at 36% use of the layer, so Metal3 keeps a tenth.
 set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal3 0.10
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.10
