@@ -459,8 +459,9 @@ pictures: build/pictures/quarter_placed.png build/pictures/correlator_placed.png
 clean:
 	rm -rf build/quarter build/correlator
 
-# Continuous integration
+# Continuous integration, sign-off and the project's own checks
 include ci.mk
+include signoff.mk
 include tools/reset_x.mk
 include tools/scan_shift.mk
 include tools/flat.mk
