@@ -7,11 +7,18 @@ foreach lef $::env(LEFS) {
 }
 read_def $::env(DEF)
 
-# Supply nets and pin markers are left out, so that cells and macros show
-save_image -width $::env(WIDTH) \
-    -display_option {Nets/Power false} \
-    -display_option {Nets/Ground false} \
-    -display_option {Layers/Metal1 false} \
-    -display_option {Misc/Instances/Pins false} \
-    -display_option {Misc/Instances/Names false} \
-    $::env(PICTURE)
+# Supply nets and pin markers are left out, so that cells and macros show.
+# Of a routed layout only Metal2 and Metal3 are drawn, since the upper
+# layers cover the whole core.
+set options {
+    {Nets/Power false} {Nets/Ground false} {Layers/Metal1 false}
+    {Misc/Instances/Pins false} {Misc/Instances/Names false}
+}
+if {[info exists ::env(ROUTED)]} {
+    lappend options {Layers/Metal4 false} {Layers/Metal5 false} {Layers/TopMetal1 false} {Layers/TopMetal2 false}
+}
+set arguments {}
+foreach option $options {
+    lappend arguments -display_option $option
+}
+save_image -width $::env(WIDTH) {*}$arguments $::env(PICTURE)

@@ -3,11 +3,11 @@
 # ----------------------------------------------------------------------
 
 # Set here and not with the layers, because placement reads them too and swells cells for them.
-# Run 016's overflow sat over the pin clusters in the middle of the quarters' north edges,
-# mostly on Metal3, where the band uses under 15% of the tracks, so Metal2, Metal3 and Metal5
-# keep less in reserve there than the stock settings.
-set_global_routing_layer_adjustment Metal2    0.55
-set_global_routing_layer_adjustment Metal3    0.35
+# Runs 016 and 026 overflowed by single tracks over the pin cluster in the middle of
+# u_quarter_2's north edge, on Metal2, Metal3 and Metal5, which carry under 15% of their
+# tracks across the top, so these layers keep less in reserve than the stock settings.
+set_global_routing_layer_adjustment Metal2    0.45
+set_global_routing_layer_adjustment Metal3    0.25
 set_global_routing_layer_adjustment Metal4    0.15
 set_global_routing_layer_adjustment Metal5    0.10
 set_global_routing_layer_adjustment TopMetal1 0.15

@@ -21,3 +21,19 @@ odb::dbBlockage_create $block [$die xMin] [$die yMin] [$die xMax] $quarter_top
 set band [expr {round(40.0 * $dbu)}]
 set blockage [odb::dbBlockage_create $block [$die xMin] $quarter_top [$die xMax] [expr {$quarter_top + $band}]]
 $blockage setMaxDensity 50.0
+
+# The quarter's 264 pins other than hits sit in the middle of its north edge (x = 1,011 to
+# 1,959 um in the quarter). Over u_quarter_2's, where the shared logic begins, runs 016 and
+# 026 overflowed by a track 40 to 150 um above the edge, so the half-empty band reaches
+# 160 um over each quarter's cluster.
+set cluster_band [expr {round(160.0 * $dbu)}]
+foreach inst [$block getInsts] {
+    if {![string match u_quarter_* [$inst getName]]} {
+        continue
+    }
+    set x [[$inst getBBox] xMin]
+    set blockage [odb::dbBlockage_create $block \
+        [expr {$x + round(990.0 * $dbu)}] [expr {$quarter_top + $band}] \
+        [expr {$x + round(1980.0 * $dbu)}] [expr {$quarter_top + $cluster_band}]]
+    $blockage setMaxDensity 50.0
+}

@@ -4,8 +4,9 @@
 
 include flow/correlator/config.mk
 
-# Wire estimates that follow the extraction rules, from the clock tree on
-export LAYER_PARASITICS_FILE = tools/parasitics.tcl
+# Wire estimates that follow the extraction rules and the LEF's cut resistance,
+# from the clock tree on
+export LAYER_PARASITICS_FILE = flow/correlator/parasitics.tcl
 
 # ----------------------------------------------------------------------
 # Clock tree
