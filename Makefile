@@ -36,7 +36,7 @@ LATE_RC         = tools/parasitics.tcl
 QUARTER_FLOW    = flow/quarter/config.mk $(filter-out flow/quarter/abstract.tcl flow/quarter/global_route.tcl flow/quarter/eco.tcl,$(wildcard flow/quarter/*.tcl)) \
                   constraints/quarter_func.sdc constraints/quarter_flow.sdc
 CORRELATOR_LATE_TCL = flow/correlator/global_route.tcl flow/correlator/pre_global_route.tcl flow/correlator/boundary_diodes.tcl \
-                      flow/correlator/parasitics.tcl
+                      flow/correlator/parasitics.tcl flow/correlator/eco.tcl
 CORRELATOR_FLOW = flow/correlator/config.mk $(filter-out $(CORRELATOR_LATE_TCL),$(wildcard flow/correlator/*.tcl)) constraints/correlator_func.sdc \
                   constraints/correlator_flow.sdc
 # Scripts that only read finished layouts restart no stage
@@ -45,7 +45,7 @@ SHARED_FLOW     = tools/tools.mk $(filter-out $(CHECK_SCRIPTS) $(LATE_FLOW),$(wi
 
 .PHONY: all synth-quarter floorplan-quarter place-quarter cts-quarter grt-quarter route-quarter final-quarter \
         gds-quarter views-quarter eco-quarter equivalence-quarter cts-correlator grt-correlator route-correlator \
-        final-correlator gds-correlator \
+        final-correlator gds-correlator eco-correlator \
         synth-correlator floorplan-correlator place-correlator floorplan-check-quarter \
         floorplan-check-correlator floorplan-check-fault pictures ci-flow clean FORCE
 
@@ -429,6 +429,33 @@ $(C)/final.gds: $(C)/final.def $(Q)/eco.gds
 
 gds-correlator: $(C)/final.gds
 
+# ----------------------------------------------------------------------
+# Capacitance ECO on the routed top, timed as sign-off times the slow corner
+# ----------------------------------------------------------------------
+CE = $(C)/results/ihp-sg13g2/correlator/eco
+
+$(C)/stamps/eco: $(C)/final.gds flow/correlator/eco.tcl $(CORRELATOR_ROUTE) FORCE
+	$(stamp)
+
+# The final report and GDS run as the stock flow's steps on an own variant
+$(C)/eco.def: $(C)/stamps/eco
+	rm -rf $(CE) && mkdir -p $(CE)
+	$(call layout_script,flow/correlator/eco.tcl,$(C)/reports/eco.log,ODB=$(CR)/6_final.odb SDC=constraints/correlator_func.sdc \
+	  ECO_DIR=$(CE) ECO_REPORT=$(C)/reports/eco.txt ECO_CAP_SCALE=$(ECO_CAP_SCALE) RC_SCRIPT=flow/correlator/parasitics.tcl \
+	  BLOCK_SLOW_LIBS=$(QV)/quarter_slow.lib)
+	@grep "^ECO" $(C)/reports/eco.log
+	cp $(CR)/6_final.sdc $(CE)/6_1_fill.sdc
+	cp $(CR)/6_final.sdc $(CE)/6_final.sdc
+	$(call flow_steps,flow/correlator/route.mk,FLOW_VARIANT=eco do-6_report do-gds)
+	cp $(CE)/6_final.def $@
+	cp $(CE)/6_final.v $(C)/eco.v
+	cp $(CE)/6_final.gds $(C)/eco.gds
+	$(call stage_reports,$(C),$(CE)/6_final.odb,eco,extracted,$(CORRELATOR_STAGE_VARS))
+
+$(C)/eco.gds $(C)/eco.v: $(C)/eco.def
+
+eco-correlator: $(C)/eco.def
+
 floorplan-check-correlator: $(C)/place.def
 	$(call floorplan_check,correlator,$(CORRELATOR_LEFS),$<,$(C)/reports/place_floorplan.log,--chains)
 
@@ -445,7 +472,7 @@ build/pictures/%_placed.png: build/%/place.def flow/picture.tcl
 	  || { tail -20 $@.log; exit 1; }
 	@test -s $@ && ls -l $@
 
-# Routed layouts: the quarter after its ECO, the top as routed
+# Routed layouts, each after its ECO
 define routed_picture
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen LEFS="$(1)" DEF=$(2) ROUTED=1 WIDTH=$(PICTURE_WIDTH) PICTURE=$@ \
@@ -456,7 +483,7 @@ endef
 build/pictures/quarter_routed.png: $(Q)/eco.def flow/picture.tcl
 	$(call routed_picture,$(QUARTER_LEFS),$<)
 
-build/pictures/correlator_routed.png: $(C)/final.def flow/picture.tcl
+build/pictures/correlator_routed.png: $(C)/eco.def flow/picture.tcl
 	$(call routed_picture,$(CORRELATOR_LEFS),$<)
 
 pictures: build/pictures/quarter_placed.png build/pictures/correlator_placed.png \

@@ -24,8 +24,8 @@ signoff: signoff-layouts
 	@cat $(SIGNOFF_SUMMARY)
 	@! grep -q " FAIL$$" $(SIGNOFF_SUMMARY)
 
-# Quarter to its ECO layout and views, then the top to GDS
-signoff-layouts: $(Q)/eco.def $(QUARTER_VIEWS) $(C)/final.gds
+# Each level to its ECO layout and GDS, the quarter's views between them
+signoff-layouts: $(Q)/eco.def $(QUARTER_VIEWS) $(C)/eco.def
 
 # An open item on the pending list still leaves the exit status at 0, and the
 # verdict line says so

@@ -85,8 +85,8 @@ reason = "read data and status are loaded before acknowledge rises and held whil
 
 [files]
 synth = "build/correlator/synth/synth.v"
-def   = "build/correlator/final.def"
-gds   = "build/correlator/final.gds"
+def   = "build/correlator/eco.def"
+gds   = "build/correlator/eco.gds"
 
 # Budgets in the modes that the specification's limits leave open: the functional
 # ports keep their functional budgets in shift, and the scan ports get the east-edge

@@ -1,0 +1,203 @@
+# ----------------------------------------------------------------------
+# eco.tcl    Capacitance ECO on the routed top
+# ----------------------------------------------------------------------
+
+set cap_scale   $::env(ECO_CAP_SCALE)
+set result_dir  $::env(ECO_DIR)
+set report_file $::env(ECO_REPORT)
+file mkdir $result_dir
+set report [open $report_file w]
+
+proc note {text} {
+    upvar #0 report report
+    puts $report $text
+    puts "ECO $text"
+}
+
+# ----------------------------------------------------------------------
+# Slow corner on extracted wires, capacitance scaled as sign-off does
+# ----------------------------------------------------------------------
+proc time_slow_corner {name} {
+    upvar #0 result_dir result_dir cap_scale cap_scale
+    set nominal $result_dir/$name.nominal.spef
+    set scaled  $result_dir/$name.slow.spef
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $nominal
+
+    set in  [open $nominal r]
+    set out [open $scaled w]
+    set header 1
+    while {[gets $in line] >= 0} {
+        if {$header && [regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)} $line -> value unit]} {
+            set line "*C_UNIT [expr {$value * $cap_scale}] $unit"
+            set header 0
+        }
+        puts $out $line
+    }
+    close $in
+    close $out
+    file delete $nominal
+    read_spef $scaled
+}
+
+# Output pins of standard cells over their capacitance limit, with the load
+# and the limit. Macro pins without a limit in their Liberty are left out.
+proc capacitance_violators {} {
+    with_output_to_variable text {
+        report_check_types -max_capacitance -violators
+    }
+    set violators {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)} $line -> pin limit load slack]} continue
+        if {$limit == 0.0} continue
+        set inst [[get_pins $pin] instance]
+        if {[get_property $inst is_macro] || [get_property $inst is_memory]} continue
+        lappend violators [list $pin $limit $load]
+    }
+    return $violators
+}
+
+foreach lib $::env(SLOW_LIBS) {
+    read_liberty $lib
+}
+foreach lib $::env(BLOCK_SLOW_LIBS) {
+    read_liberty $lib
+}
+read_db $::env(ODB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source $::env(RC_SCRIPT)
+time_slow_corner before
+
+set block [ord::get_db_block]
+set before [capacitance_violators]
+note [format "before: %d pins over their capacitance limit, setup WNS %.3f ns" \
+    [llength $before] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+
+if {[llength $before] == 0} {
+    write_db $result_dir/6_1_fill.odb
+    close $report
+    exit 0
+}
+
+# ----------------------------------------------------------------------
+# Each driver over its limit takes the smallest larger equivalent that
+# meets it, with the scaled parasitics of its net kept
+# ----------------------------------------------------------------------
+proc cell_area {lib_cell} {
+    set master [[ord::get_db] findMaster [get_name $lib_cell]]
+    expr {[$master getWidth] * [$master getHeight]}
+}
+
+set chosen_cells [dict create]
+foreach violator $before {
+    lassign $violator pin limit load
+    set inst [[get_pins $pin] instance]
+    set name [get_full_name $inst]
+    set original [get_property $inst liberty_cell]
+    regsub {_[0-9]+$} [get_name $original] {} family
+    set candidates {}
+    foreach candidate [get_lib_cells */${family}_*] {
+        if {![sta::equiv_cells $original $candidate]} continue
+        if {[cell_area $candidate] <= [cell_area $original]} continue
+        lappend candidates [list $candidate [cell_area $candidate]]
+    }
+    set fixed 0
+    foreach candidate [lsort -real -index 1 $candidates] {
+        replace_cell $inst [lindex $candidate 0]
+        set still 0
+        foreach other [capacitance_violators] {
+            if {[lindex $other 0] eq $pin} { set still 1 }
+        }
+        if {!$still} {
+            dict set chosen_cells $name [get_name [lindex $candidate 0]]
+            note [format "  %-22s %-14s -> %-14s %s %.3f pF, limit %.3f pF" $name \
+                [get_name $original] [get_name [lindex $candidate 0]] $pin $load $limit]
+            set fixed 1
+            break
+        }
+    }
+    replace_cell $inst $original
+    if {!$fixed} {
+        note "  $name: no equivalent meets the limit at $pin"
+    }
+}
+if {[dict size $chosen_cells] == 0} {
+    note "no driver could be resized"
+    close $report
+    exit 1
+}
+
+# ----------------------------------------------------------------------
+# Legalize, route the touched nets, fill
+# ----------------------------------------------------------------------
+source flow/correlator/route_layers.tcl
+source flow/correlator/global_route.tcl
+
+set fill_masters {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller] && [lsearch -exact $fill_masters [$master getName]] < 0} {
+        lappend fill_masters [$master getName]
+    }
+}
+remove_fillers
+global_route -start_incremental
+
+dict for {name cell} $chosen_cells {
+    replace_cell [get_cells $name] [get_lib_cells */$cell]
+}
+
+# Only the resized cells may move
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $chosen_cells [$inst getName]]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set touched 0
+dict for {name cell} $chosen_cells {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr touched
+        }
+    }
+}
+note "nets rerouted: $touched"
+
+global_route -end_incremental -congestion_report_file $result_dir/eco_congestion.rpt
+detailed_route -output_drc $result_dir/eco_route_drc.rpt -verbose 1
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 3} {
+    repair_antennas
+    detailed_route -output_drc $result_dir/eco_route_drc.rpt -verbose 1
+    incr antenna_rounds
+}
+
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------
+# Result at the slow corner, then the database for the final report
+# ----------------------------------------------------------------------
+time_slow_corner after
+set after [capacitance_violators]
+note [format "after: %d pins over their capacitance limit, setup WNS %.3f ns" \
+    [llength $after] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+
+write_db $result_dir/6_1_fill.odb
+close $report
