@@ -5,8 +5,8 @@
 FLAT             := build/flat
 FLAT_QUARTER_DEF ?= build/quarter/eco.def
 FLAT_QUARTER_V   ?= build/quarter/eco.v
-FLAT_TOP_DEF     ?= build/correlator/final.def
-FLAT_TOP_V       ?= build/correlator/final.v
+FLAT_TOP_DEF     ?= build/correlator/eco.def
+FLAT_TOP_V       ?= build/correlator/eco.v
 FLAT_QUARTER_LEF ?= build/quarter/views/quarter.lef
 RUN_NAME         ?= unnamed
 
