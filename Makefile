@@ -36,7 +36,7 @@ LATE_RC         = tools/parasitics.tcl
 QUARTER_FLOW    = flow/quarter/config.mk $(filter-out flow/quarter/abstract.tcl flow/quarter/global_route.tcl flow/quarter/eco.tcl,$(wildcard flow/quarter/*.tcl)) \
                   constraints/quarter_func.sdc constraints/quarter_flow.sdc
 CORRELATOR_LATE_TCL = flow/correlator/global_route.tcl flow/correlator/pre_global_route.tcl flow/correlator/boundary_diodes.tcl \
-                      flow/correlator/parasitics.tcl flow/correlator/eco.tcl
+                      flow/correlator/parasitics.tcl flow/correlator/eco.tcl flow/correlator/net_names.tcl
 CORRELATOR_FLOW = flow/correlator/config.mk $(filter-out $(CORRELATOR_LATE_TCL),$(wildcard flow/correlator/*.tcl)) constraints/correlator_func.sdc \
                   constraints/correlator_flow.sdc
 # Scripts that only read finished layouts restart no stage

@@ -29,6 +29,12 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan is added and stitched by the layout flow"
 
+# Lockup latches of the scan chains
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "each scan chain passes a lockup latch, open while its clock is low, at every boundary between the top and a quarter and ahead of its scan output, so that it holds for half a cycle where the clock trees differ (specification section 7)"
+
 # Reset synchronizers
 [[crossing]]
 scheme = "reset"
