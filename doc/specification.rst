@@ -645,15 +645,15 @@ outline counts as 150,102 um2 and the quarter's as its outline area.
 =========================  ================  ================
 Figure                     Quarter           Top
 =========================  ================  ================
-Cell area, synthesis       388,632 um2       312,275 um2
-Cell area, placed          415,836 um2       368,484 um2
-Macro area                 300,205 um2       5,673,590 um2
+Cell area, synthesis       391,929 um2       312,449 um2
+Cell area, placed          419,364 um2       368,690 um2
+Macro area                 300,205 um2       5,718,496 um2
 Utilization target         52%               46%
 Width                      2,970.00 um       12,000.00 um
-Height                     464.94 um         1,096.20 um
-Rows                       123               290
-Die area                   1,380,872 um2     13,154,400 um2
-Utilization at that size   51.9%             45.9%
+Height                     468.72 um         1,103.76 um
+Rows                       124               292
+Die area                   1,392,098 um2     13,245,120 um2
+Utilization at that size   51.7%             46.0%
 =========================  ================  ================
 
 The top's macro area holds its SRAM and the four quarter outlines.

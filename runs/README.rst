@@ -34,7 +34,31 @@ Run    Level       S       Stage      WNS ns  TNS ns  Hold    Overflow  DRC  Cel
 010    quarter     6       sign-off   -0.139  -0.204  +0.047  -         -    29,297     0.541  --only slack,electrical
 011    quarter     6       eco        +0.097  0       +0.048  -         0    29,297     0.541  sign-off figures after the ECO (005_eco)
 012    quarter     6       sign-off   +0.097  0       +0.048  -         0    29,297     0.541  whole run, 27 pass, crossings open (006)
+013    quarter     6       eco        -0.404  -0.404  -       15 (grt)  0    29,095     0.541  register read 8.4 ns across the clocks (007)
+014    correlator  6       glob. rt.  -0.000  0       +0.090  6         -    22,161     0.461  trial: diodes, shift recovery +0.92 ns
+015    quarter     6       eco        +0.126  0       +0.098  0         0    28,500     0.538  core-side register copies (007)
+016    correlator  6       glob. rt.  +0.635  0       +0.099  9 -> 0    -    22,069     0.462  reserve and pin band changes (007)
+017    correlator  6       final      +0.685  0       +0.068  -         0    22,237     0.462  flow figures, 2 ohm cuts
+018    quarter     6       sign-off   -0.251  -3.073  +0.085  -         -    28,500     0.538  shift recovery fails, 27 pass (007)
+019    both        6       flat       +0.126  0       +0.019  -         -    -          -      runs 015 and 017, first flat pass
+020    quarter     6       glob. rt.  -1.047  -8.297  +0.101  1 -> 0    -    -          -      test_mode free in flow; gate enables
+021    quarter     6       glob. rt.  +0.091  -       +0.096  1         -    -          -      shift repair after the tree, dropped
+022    quarter     6       glob. rt.  -0.621  -2.756  +0.090  2         -    -          -      reset tree bound; gate enables again
+023    quarter     6       glob. rt.  +0.497  0       +0.093  4         -    -          -      registered write enables
+024    quarter     6       final      +0.579  0       +0.085  0         0    28,991     0.541  clean layout, ECO changes nothing (007)
+025    correlator  6       sign-off   -1.125  -1.358  -       -         0    22,237     0.462  --only slack,electrical; 2 ohm cuts
+026    quarter     6       sign-off   +0.498  0       +0.042  -         0    28,991     0.541  whole run, SIGNOFF PASS (28 checks)
+027    correlator  6       glob. rt.  -0.000  0       +0.098  1         -    -          -      LEF cut resistance in the flow
+028    correlator  6       final      +0.394  0       +0.077  1 (grt)   0    23,166     0.463  gate allows one track (007)
+029    correlator  6       eco        +0.025  0       +0.077  -         0    23,166     0.463  one driver resized for capacitance
+030    correlator  6       sign-off   -       -       -       -         -    23,166     0.463  stopped: latches not listed, scan_out[8]
+031    both        6       flat       +0.015  0       +0.044  -         -    -          -      runs 024 and 029 (budget_record)
 =====  ==========  ======  =========  ======  ======  ======  ========  ===  =========  =====  ========================================
 
 Cells of a placed run count every instance but fill and taps. Run 002 had
--0.834 to -1.666 ns over three seeds.
+-0.834 to -1.666 ns over three seeds. Runs 013 to 031 are recorded in
+``007_first_pass.rst``. The WNS of an ``eco`` row is the ECO's own timing at
+the sign-off's slow-corner capacitance; the other flow rows use the flow's
+extraction. The placed and global-route WNS of -0.000 ns at the top is the
+exit lockup latches borrowing. A flat row gives setup at the slow corner and
+hold at the fast one, from ``make flat-timing``.

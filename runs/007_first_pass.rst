@@ -1,0 +1,203 @@
+.. ===========================================================================
+.. 007_first_pass.rst : both levels rebuilt to GDS and sign-off
+.. ===========================================================================
+
+Runs 013 to 024: the quarter rebuilt to a clean layout
+=======================================================
+
+The quarter was rebuilt from the floorplan with the scan swap's fixed
+first-stage rule. Four findings of these runs changed the RTL or the flow
+before its layout was clean.
+
+Register read across the clocks (run 013)
+-----------------------------------------
+
+With the fixed scan rule and less reserve on Metal3 and Metal5 (overflow 51
+to 15 tracks), the rebuilt quarter routed clean at +0.194 ns in the flow's
+nominal extraction. Timed as the sign-off times the slow corner, the ECO
+found four misses, all on the register read, and its resizing was undone by
+the reroute:
+
+::
+
+    before: setup WNS -0.432 ns, 4 failing endpoints, target 0.050 ns
+    sized: setup WNS -0.094 ns, 14 cells resized, 1 failing endpoints
+    after: setup WNS -0.404 ns, TNS -0.404 ns, 1 failing endpoints
+      u_ring_node.address[1] (ring_clk) -> u_config.u_port.read_data[6] (clk)
+      max_delay 8.333, arrival 8.39 ns, wire loads of 0.20 to 0.35 pF
+
+The path ran from the ring side's address through the 68-byte mask mux,
+which spans the 2,970 um quarter, into the reply. The register port now
+copies each request into clk registers and makes the access a cycle later,
+and the mask read passes a register stage next to each group of eight bytes
+(design review T3, specification 6.2).
+
+Write enables into early clock gates (runs 020 and 022)
+-------------------------------------------------------
+
+Run 015 placed and routed that RTL at +0.313 ns at global route, with no
+overflow, and its ECO took the slow corner from -0.112 to +0.126 ns. Its
+whole sign-off (run 018) then failed shift-mode recovery:
+
+::
+
+    FAIL  slack        38 of 39 items passed
+      fail recovery/shift/slow_1p08V_125C: -0.25111 ns, rst_n to
+      u_hit_capture.visible_hits[540]$_DFF_PP0_/RESET_B; 16 of 3271 endpoints miss
+
+The path counts from the mean clock arrival (1.535 ns), passes the port
+buffer and the reset bypass multiplexer, and then a serial chain of about
+50 buffers (6.4 ns) that the functional repair had built. Three attempts
+followed, each judged at global route:
+
+=====  ==========================================  ========  ========  ========
+Run    Change                                      CTS WNS   GRT WNS   Overflow
+=====  ==========================================  ========  ========  ========
+020    ``test_mode`` free in the flow's SDC        -1.481    +0.144,   1, then 0
+                                                             -1.047
+021    shift-mode repair after the tree            -4.271    +0.091    1
+022    functional reset tree bounded to 6.5 ns     -0.922    -0.621    2
+=====  ==========================================  ========  ========  ========
+
+Runs 020 and 022 missed on the same paths: the 86 decoded write enables of
+the configuration, which became clk paths with T3, into clock gates along
+the whole quarter whose clock arrives 0.5 ns ahead of the registers. The
+flow's repair withdrew its changes (``timed in full, it ended worse than it
+began``). Each enable is now decoded into a register of its own, and the
+write lands one edge after the access, with the reply. Run 021's separate
+repair in shift mode rebuilt paths that the functional mode needed, and was
+dropped. The flow keeps the 6.5 ns bound of run 022 on the functional reset
+tree (``constraints/quarter_flow.sdc``), which sign-off does not read.
+
+Global route overflow
+---------------------
+
+Every overflow of these runs was one track over the adjusted capacity, on
+edges with free tracks, beside the via stacks of the TopMetal1 straps:
+Metal3 keeps 0.10 of its tracks in reserve and Metal5 0.05 (run 023 had five
+Metal5 edges one track over in a column at x = 965 um).
+
+Run 024
+-------
+
+The following table gives the stages of run 024 (slow corner setup, fast
+corner hold, flow extraction).
+
+=======  ========  ======  ========  ===  ======  =====
+Stage    WNS ns    Hold    Overflow  DRC  Cells   Util
+=======  ========  ======  ========  ===  ======  =====
+placed   +0.453    +0.060  -         -    27,469  0.523
+cts      +0.524    +0.092  -         -    28,905  0.539
+grt      +0.582    +0.096  0         -    28,991  0.541
+final    +0.579    +0.085  -         0    28,991  0.541
+=======  ========  ======  ========  ===  ======  =====
+
+The final layout times at +2.196 ns in shift mode, and at +0.370 ns as the
+ECO times the sign-off's slow corner, so the ECO changed nothing.
+
+Runs 025 to 031: the top on the clean quarter
+==============================================
+
+The top's flow leaves ``test_mode`` free in its own SDC
+(``constraints/correlator_flow.sdc``), so that repair also sees the shift
+mode's reset paths through the test bypass. A trial on the views of run 013
+(run 014) took shift-mode recovery from -2.15 ns (the partial sign-off of the
+old layout) to +0.92 ns at global route, and placed 3,165 antenna diodes at
+the quarters' pins before global route.
+
+Cut resistance (run 025)
+------------------------
+
+Run 025 routed clean at +0.421 ns in the flow, and a partial sign-off
+(``--only slack,electrical``) read:
+
+::
+
+    fail setup/func/slow_1p08V_125C: -1.1249 ns, u_broadcast.strip_launch[40]$_DFF_PP0_/Q
+         to u_quarter_0/strip[40]; 2 of 10386 endpoints miss
+    fail slew/func/slow_1p08V_125C: 9 pins over; worst rebuffer6317/A 3.91 ns (at most 2.507)
+
+The strip broadcast to the two western quarters is about 10 mm long, and the
+platform's wire estimates give each cut 2 ohm, where the technology LEF and
+the sign-off's extraction give 20 (4 and 2.2 on the top vias). The top's flow
+now takes the LEF's values for its estimates and its final extraction
+(``flow/correlator/parasitics.tcl``). The quarter keeps the platform's values,
+since its ECO already times with the LEF's.
+
+Overflow above u_quarter_2
+--------------------------
+
+Each placement left one or a few edges one track over the adjusted capacity,
+with free tracks, above the cluster of 264 pins in the middle of
+``u_quarter_2``'s north edge, where the shared logic begins. The following
+table gives the attempts, each judged at global route.
+
+=====  =================================================  ========  ========
+Run    Change                                             Overflow  GRT WNS
+=====  =================================================  ========  ========
+016    first top on run 015's views                       9         -0.000
+016    Metal2 0.55, Metal3 0.35, Metal5 0.10 reserve      2         -0.000
+016    half-density band over the quarters 20 -> 40 um    0         +0.635
+027    LEF cut resistance                                 1         -0.000
+028    half-density band 160 um over each pin cluster     3         +0.231
+028    Metal2 0.45, Metal3 0.25 reserve                   1         +0.225
+=====  =================================================  ========  ========
+
+The remaining track moved with each change and never left, so the top's
+gate allows one track (``CORRELATOR_OVERFLOW_LIMIT`` in the Makefile).
+Detailed routing of run 028 ended with no violation and no antenna fault.
+
+Run 028 and its ECO (run 029)
+-----------------------------
+
+The following table gives the stages of run 028 (slow corner setup, fast
+corner hold, flow extraction with the LEF's cut resistance). Cells include
+the 3,165 antenna diodes from global route on.
+
+=======  ========  ======  ========  ===  ======  =====
+Stage    WNS ns    Hold    Overflow  DRC  Cells   Util
+=======  ========  ======  ========  ===  ======  =====
+placed   -0.000    +0.072  -         -    18,413  0.460
+cts      +0.085    +0.092  -         -    19,442  0.461
+grt      +0.225    +0.099  1         -    23,154  0.463
+final    +0.394    +0.077  -         0    23,166  0.463
+=======  ========  ======  ========  ===  ======  =====
+
+The placed WNS of -0.000 ns is the eight exit lockup latches borrowing. A
+partial sign-off passed all 45 slack items and failed one electrical item,
+``input2593/X`` (an east input's port buffer) at 0.315 pF against 0.300 pF.
+The top's ECO (``make eco-correlator``) times the routed database as the
+sign-off times the slow corner and gives each driver over its limit the
+smallest larger equivalent that meets it:
+
+::
+
+    before: 1 pins over their capacitance limit, setup WNS 0.025 ns
+      input2593  sg13g2_buf_1 -> sg13g2_buf_2  input2593/X 0.310 pF, limit 0.300 pF
+    nets rerouted: 2
+    after: 0 pins over their capacitance limit, setup WNS 0.025 ns
+
+Flat timing and the project's own checks (run 031)
+--------------------------------------------------
+
+Flat timing of the top with its four quarters (``make flat-timing``), on
+the layouts of runs 024 and 029, gave setup +0.015 ns at the slow corner and
+hold +0.044 ns at the fast one, with no failing endpoint. The budget and
+worst flat slack of each quarter port group in each placement are in
+``runs/budget_record.rst``. Run 025's layout had read -0.979 ns flat on the
+same strip path that its partial sign-off failed.
+
+The clock report (``make clock-report``) passes port-register skew in every
+scope (worst 0.149 ns at the top's own registers against 0.5 ns) and fails
+its own spread limit between the four placements at the slow corner by
+3 ps:
+
+::
+
+    CLOCK placements clk      slow   mean 3.991 3.950 3.885 4.037, spread 0.153 ns (limit 0.150)  FAIL
+
+The scan shift check passes all nine chains at both levels (quarter chains
+of 420 flip-flops and one of 36 on ``ring_clk``, top chains of 2,152 and
+2,153 and one of 188, each with four lockup latches). Its fault run, the
+clock report's fault run and the floorplan check's broken copy each failed as
+they must (the last in CI, on the placed quarter).
