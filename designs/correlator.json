@@ -25,6 +25,7 @@
     "rtl/derandomizer.sv",
     "rtl/l1_readout.sv",
     "rtl/top_config.sv",
+    "rtl/lockup_latch.sv",
     "rtl/correlator.sv"
   ],
   "inc": [],

@@ -572,7 +572,10 @@ Each level has eight chains on ``clk`` (``scan_in[7:0]``, ``scan_out[7:0]``)
 and one on ``ring_clk`` (bit 8). At the top, chain i runs through the top's
 own logic and the four quarters in series, with a lockup latch at every
 boundary between levels, so that the correlator has nine scan inputs and
-outputs. Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate``
+outputs. The latches between the quarters are in the RTL
+(``lockup_latch``), so that the quarters' scan inputs connect as the RTL
+says, and the one ahead of the top's own flip-flops is added with the
+chains. Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate``
 wrapper, enabled in test by ``test_mode``. In ``shift`` mode ``scan_en`` and
 ``test_mode`` are 1 and both clocks run at 25 MHz.
 

@@ -22,4 +22,5 @@ rtl/stub_merge.sv
 rtl/derandomizer.sv
 rtl/l1_readout.sv
 rtl/top_config.sv
+rtl/lockup_latch.sv
 rtl/correlator.sv

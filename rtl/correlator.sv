@@ -53,6 +53,7 @@ module correlator
   logic [3:0][31:0]              quarter_data;
   logic [3:0]                    quarter_valid;
   logic [3:0][8:0]               quarter_scan_out;
+  logic [2:0][8:0]               quarter_scan_in;
   logic [4:0][7:0]               ring;
   logic                          ring_request;
   logic                          ring_write;
@@ -145,7 +146,25 @@ module correlator
   // --------------------------------------------------------------------------
   // Quarters, west to east
   // --------------------------------------------------------------------------
-  // Scan chain i already runs scan_in[i], u_quarter_3 .. u_quarter_0, scan_out[i]
+  // Scan chain i already runs scan_in[i], u_quarter_3 .. u_quarter_0, scan_out[i].
+  // A lockup latch on the chain's clock sits between each pair of quarters,
+  // whose trees end apart.
+  for (genvar q = 0; q < 3; q++) begin : g_scan_lockup
+    for (genvar i = 0; i < 8; i++) begin : g_chain
+      lockup_latch u_latch (
+        .clk     (clk),
+        .data    (quarter_scan_out[q+1][i]),
+        .latched (quarter_scan_in[q][i])
+      );
+    end
+
+    lockup_latch u_ring_latch (
+      .clk     (ring_clk),
+      .data    (quarter_scan_out[q+1][8]),
+      .latched (quarter_scan_in[q][8])
+    );
+  end
+
   quarter u_quarter_0 (
     .clk              (clk),
     .ring_clk         (ring_clk),
@@ -153,7 +172,7 @@ module correlator
     .ring_rst_n       (ring_rst_n),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (quarter_scan_out[1]),
+    .scan_in          (quarter_scan_in[0]),
     .scan_out         (quarter_scan_out[0]),
     .hit              (hit[0 +: 480]),
     .hit_west         (32'd0),
@@ -178,7 +197,7 @@ module correlator
     .ring_rst_n       (ring_rst_n),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (quarter_scan_out[2]),
+    .scan_in          (quarter_scan_in[1]),
     .scan_out         (quarter_scan_out[1]),
     .hit              (hit[480 +: 480]),
     .hit_west         (hit[16*28 +: 32]),
@@ -203,7 +222,7 @@ module correlator
     .ring_rst_n       (ring_rst_n),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (quarter_scan_out[3]),
+    .scan_in          (quarter_scan_in[2]),
     .scan_out         (quarter_scan_out[2]),
     .hit              (hit[960 +: 480]),
     .hit_west         (hit[16*58 +: 32]),

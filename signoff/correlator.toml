@@ -32,8 +32,8 @@ reason = "scan is added and stitched by the layout flow"
 # Lockup latches of the scan chains
 [[allow]]
 what   = "latch"
-names  = ["scan_lockup_*"]
-reason = "each scan chain passes a lockup latch, open while its clock is low, at every boundary between the top and a quarter and ahead of its scan output, so that it holds for half a cycle where the clock trees differ (specification section 7)"
+names  = ["scan_lockup_*", "g_scan_lockup*"]
+reason = "each scan chain passes a lockup latch, open while its clock is low, between each pair of quarters (in the RTL) and ahead of its scan output (added by the layout flow), so that it holds for half a cycle where the clock trees differ (specification section 7)"
 
 # Reset synchronizers
 [[crossing]]
