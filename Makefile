@@ -36,8 +36,9 @@ LATE_RC         = tools/parasitics.tcl
 QUARTER_FLOW    = flow/quarter/config.mk $(filter-out flow/quarter/abstract.tcl flow/quarter/global_route.tcl flow/quarter/eco.tcl,$(wildcard flow/quarter/*.tcl)) \
                   constraints/quarter_func.sdc constraints/quarter_flow.sdc
 CORRELATOR_LATE_TCL = flow/correlator/global_route.tcl flow/correlator/pre_global_route.tcl flow/correlator/boundary_diodes.tcl \
-                      flow/correlator/parasitics.tcl flow/correlator/eco.tcl flow/correlator/net_names.tcl
-CORRELATOR_FLOW = flow/correlator/config.mk $(filter-out $(CORRELATOR_LATE_TCL),$(wildcard flow/correlator/*.tcl)) constraints/correlator_func.sdc \
+                      flow/correlator/parasitics.tcl flow/correlator/net_names.tcl
+CORRELATOR_FLOW = flow/correlator/config.mk $(filter-out $(CORRELATOR_LATE_TCL) flow/correlator/eco.tcl,$(wildcard flow/correlator/*.tcl)) \
+                  constraints/correlator_func.sdc \
                   constraints/correlator_flow.sdc
 # Scripts that only read finished layouts restart no stage
 CHECK_SCRIPTS   = flow/picture.tcl flow/flat_timing.tcl flow/clock_report.tcl
@@ -430,11 +431,12 @@ $(C)/final.gds: $(C)/final.def $(Q)/eco.gds
 gds-correlator: $(C)/final.gds
 
 # ----------------------------------------------------------------------
-# Capacitance ECO on the routed top, timed as sign-off times the slow corner
+# Capacitance and setup ECO on the routed top, timed as sign-off times the
+# slow corner
 # ----------------------------------------------------------------------
 CE = $(C)/results/ihp-sg13g2/correlator/eco
 
-$(C)/stamps/eco: $(C)/final.gds flow/correlator/eco.tcl $(CORRELATOR_ROUTE) FORCE
+$(C)/stamps/eco: $(C)/final.gds flow/correlator/eco.tcl flow/quarter/eco.mk $(CORRELATOR_ROUTE) FORCE
 	$(stamp)
 
 # The final report and GDS run as the stock flow's steps on an own variant

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# eco.tcl    Capacitance ECO on the routed top
+# eco.tcl    Capacitance and setup ECO on the routed top
 # ----------------------------------------------------------------------
 
 set cap_scale   $::env(ECO_CAP_SCALE)
@@ -75,7 +75,12 @@ set before [capacitance_violators]
 note [format "before: %d pins over their capacitance limit, setup WNS %.3f ns" \
     [llength $before] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 
-if {[llength $before] == 0} {
+set target_ns $::env(ECO_SETUP_TARGET)
+proc setup_ends {limit} {
+    sta::find_timing_paths -path_delay max -slack_max $limit \
+        -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack
+}
+if {[llength $before] == 0 && [llength [setup_ends $target_ns]] == 0} {
     write_db $result_dir/6_1_fill.odb
     close $report
     exit 0
@@ -91,6 +96,14 @@ proc cell_area {lib_cell} {
 }
 
 set chosen_cells [dict create]
+set original_cells [dict create]
+foreach inst [get_cells *] {
+    if {[get_property $inst is_macro] || [get_property $inst is_memory]} continue
+    set cell [get_property $inst liberty_cell]
+    if {$cell ne ""} {
+        dict set original_cells [get_full_name $inst] [get_name $cell]
+    }
+}
 foreach violator $before {
     lassign $violator pin limit load
     set inst [[get_pins $pin] instance]
@@ -123,6 +136,78 @@ foreach violator $before {
         note "  $name: no equivalent meets the limit at $pin"
     }
 }
+# ----------------------------------------------------------------------
+# Setup: the drivers of each path under the target are tried at each
+# larger equivalent, and the one that gains most is changed first
+# ----------------------------------------------------------------------
+proc usable {cell_name} {
+    foreach pattern $::env(ECO_DONT_USE) {
+        if {[string match $pattern $cell_name]} { return 0 }
+    }
+    expr {![string match *dlygate* $cell_name]}
+}
+
+proc best_size {inst end_pin} {
+    set original [get_property $inst liberty_cell]
+    set baseline [get_property $end_pin slack_max]
+    set best {}
+    set best_slack $baseline
+    regsub {_[0-9]+$} [get_name $original] {} family
+    foreach candidate [get_lib_cells */${family}_*] {
+        if {![usable [get_name $candidate]]} continue
+        if {![sta::equiv_cells $original $candidate]} continue
+        if {[cell_area $candidate] <= [cell_area $original]} continue
+        replace_cell $inst $candidate
+        set slack [get_property $end_pin slack_max]
+        if {$slack > $best_slack + 0.005 && [llength [capacitance_violators]] == 0} {
+            set best_slack $slack
+            set best $candidate
+        }
+    }
+    replace_cell $inst $original
+    if {$best eq ""} { return {} }
+    return [list [expr {$best_slack - $baseline}] $best $baseline $best_slack]
+}
+
+dict for {name cell} $chosen_cells {
+    replace_cell [get_cells $name] [get_lib_cells */$cell]
+}
+foreach path_end [setup_ends $target_ns] {
+    set endpoint [get_full_name [[$path_end path] pin]]
+    set end_pin  [get_pins $endpoint]
+    for {set step 0} {$step < 6} {incr step} {
+        if {[get_property $end_pin slack_max] >= $target_ns} break
+        set worst [lindex [sta::find_timing_paths -to $end_pin -path_delay max] 0]
+        set best {}
+        set best_gain 0.005
+        foreach pin [[$worst path] pins] {
+            if {[$pin is_top_level_port] || ![$pin is_driver]} continue
+            set inst [$pin instance]
+            if {[get_property $inst is_macro] || [get_property $inst is_memory]} continue
+            set trial [best_size $inst $end_pin]
+            if {[llength $trial] && [lindex $trial 0] > $best_gain} {
+                set best_gain [lindex $trial 0]
+                set best [linsert $trial 0 $inst]
+            }
+        }
+        if {[llength $best] == 0} break
+        lassign $best inst gain cell slack_before slack_after
+        set name [get_full_name $inst]
+        set original [get_name [get_property $inst liberty_cell]]
+        replace_cell $inst $cell
+        dict set chosen_cells $name [get_name $cell]
+        note [format "  %-22s %-14s -> %-14s %s %.3f -> %.3f ns" $name $original [get_name $cell] $endpoint $slack_before $slack_after]
+    }
+}
+note [format "sized: setup WNS %.3f ns, %d cells resized" [sta::time_sta_ui [sta::worst_slack_cmd max]] [dict size $chosen_cells]]
+
+# The changes are taken back here and made again once the router has the nets
+dict for {name cell} $chosen_cells {
+    set inst [get_cells $name]
+    set original [dict get $original_cells $name]
+    replace_cell $inst [get_lib_cells */$original]
+}
+
 if {[dict size $chosen_cells] == 0} {
     note "no driver could be resized"
     close $report
