@@ -201,3 +201,69 @@ of 420 flip-flops and one of 36 on ``ring_clk``, top chains of 2,152 and
 2,153 and one of 188, each with four lockup latches). Its fault run, the
 clock report's fault run and the floorplan check's broken copy each failed as
 they must (the last in CI, on the placed quarter).
+
+Runs 030 to 035: the top's sign-off findings
+============================================
+
+The first whole sign-off of the top (run 030) was stopped once its structure
+check had failed on two items:
+
+::
+
+    fail latch: 36 latches not listed under [[allow]] what = "latch": scan_lockup_0_exit, ...
+    fail drivers: 1 nets with drivers that can fight not listed under [[allow]] what = "drivers": scan_out[8]
+
+The lockup latches are now listed as allowed latches with their reason. The
+second item was a naming fault: stitching moves each scan output port onto
+its chain's last net, and the net that had fed the port kept the port's
+name, so a netlist read it as the port bit with a second driver. The top
+renames such nets before global route (``flow/correlator/net_names.tcl``).
+
+The second whole run (run 032) passed structure, slack (45 items),
+electrical, clocks, crossings and every other check that finished, and
+failed two:
+
+::
+
+    fail macros: 27 of 2932 macro inputs differ from the synthesised netlist:
+         u_quarter_2/scan_in[0], u_quarter_2/scan_in[1], ... and 22 more   (equiv)
+    fail macros: 27 of 2932 macro inputs differ from the RTL: ...           (rtl)
+
+The layout had put a lockup latch ahead of the scan inputs of
+``u_quarter_2``, ``u_quarter_1`` and ``u_quarter_0`` on all nine chains,
+where the RTL and the synthesized netlist connect the previous quarter's scan
+output directly. The 27 latches are now in the RTL (``lockup_latch``, a
+wrapper of ``sg13g2_dllrq_1``), and the layout adds only the exit latch of
+each chain. The run was stopped there.
+
+The top rebuilt on that RTL (run 033) routed with no overflow and no
+violation, at -0.000 ns in the flow (the exit latches borrowing) and
++0.061 ns hold. A partial sign-off missed one endpoint by 0.001 ns:
+
+::
+
+    fail setup/func/slow_1p08V_125C: -0.000858 ns, u_broadcast.strip_launch[43]$_DFF_PP0_/Q
+         to u_quarter_0/strip[43]; 1 of 10386 endpoints miss
+
+The top's ECO now also closes setup at the sign-off's slow corner, as the
+quarter's does, with no change that breaks a capacitance limit (run 034):
+
+::
+
+    before: 0 pins over their capacitance limit, setup WNS -0.014 ns
+      rebuffer6361  sg13g2_inv_2 -> sg13g2_inv_16  u_quarter_0/strip[43] -0.014 -> 0.587 ns
+    sized: setup WNS -0.000 ns, 1 cells resized
+    nets rerouted: 2
+
+Flat timing of runs 024 and 034 (run 035) has no setup miss and +0.039 ns of
+hold at the fast corner. Its four clk endpoints at 0.000 ns are the exit
+lockup latches, which borrow. The clock report passes port-register skew in
+every scope and the clk spread of the four placements (0.097 ns), and fails
+its own 0.150 ns limit on the ring_clk spread at the slow corner:
+
+::
+
+    CLOCK placements ring_clk slow   mean 2.432 2.440 2.321 2.278, spread 0.161 ns (limit 0.150)  FAIL
+
+The scan shift check passes all nine chains of both levels on these
+netlists.

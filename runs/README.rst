@@ -53,6 +53,10 @@ Run    Level       S       Stage      WNS ns  TNS ns  Hold    Overflow  DRC  Cel
 029    correlator  6       eco        +0.025  0       +0.077  -         0    23,166     0.463  one driver resized for capacitance
 030    correlator  6       sign-off   -       -       -       -         -    23,166     0.463  stopped: latches not listed, scan_out[8]
 031    both        6       flat       +0.015  0       +0.044  -         -    -          -      runs 024 and 029 (budget_record)
+032    correlator  6       sign-off   -       -       -       -         -    23,166     0.463  stopped: quarter scan inputs differ (007)
+033    correlator  6       final      -0.000  0       +0.061  0 (grt)   0    23,288     0.463  lockup latches in the RTL
+034    correlator  6       eco        -0.000  0       +0.061  -         0    23,288     0.463  strip[43] -0.014 -> +0.587 ns
+035    both        6       flat       +0.000  0       +0.039  -         -    -          -      runs 024 and 034 (budget_record)
 =====  ==========  ======  =========  ======  ======  ======  ========  ===  =========  =====  ========================================
 
 Cells of a placed run count every instance but fill and taps. Run 002 had
