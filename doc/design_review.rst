@@ -102,8 +102,8 @@ S5     medium    A ring reset cannot undo a write    Fixed: a ring reset returns
 3 Findings of the runs
 ======================
 
-The runs and the crossing list found three more faults, the first in a
-configuration that is not in use.
+The runs, the crossing list and the top's sign-off found four more faults,
+the first in a configuration that is not in use.
 
 =====  ========  ==================================  ==============================  =========================
 Id     Severity  Failing case                        Fix                             Covered by
@@ -129,6 +129,12 @@ T3     medium    The quarter's register read ran     Core-side copies of the    
                  gates, whose clock comes 0.5 ns
                  ahead (runs 020 and 022, -1.05
                  ns at global route).
+T4     medium    The lockup latches that the         The 27 latches between the      the top's sign-off
+                 layout put between the quarters     quarters are in the RTL         (``equiv``, ``rtl``),
+                 left 27 quarter scan inputs         (specification 7).              ``make scan-shift-check``
+                 connected otherwise than in the
+                 RTL and the synthesized netlist
+                 (run 032).
 =====  ========  ==================================  ==============================  =========================
 
 4 Runs
