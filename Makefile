@@ -33,7 +33,7 @@ CR = $(C)/results/ihp-sg13g2/correlator/base
 # earlier stages, so that a change there restarts the flow only from the stage it touches
 LATE_FLOW       = tools/routing.mk tools/parasitics.tcl flow/post_cts.tcl flow/port_buffers.tcl flow/stage_report.tcl
 LATE_RC         = tools/parasitics.tcl
-QUARTER_FLOW    = flow/quarter/config.mk $(filter-out flow/quarter/abstract.tcl flow/quarter/global_route.tcl flow/quarter/eco.tcl,$(wildcard flow/quarter/*.tcl)) \
+QUARTER_FLOW    = flow/quarter/config.mk $(filter-out flow/quarter/abstract.tcl flow/quarter/handoff.tcl flow/quarter/global_route.tcl flow/quarter/eco.tcl,$(wildcard flow/quarter/*.tcl)) \
                   constraints/quarter_func.sdc constraints/quarter_flow.sdc
 CORRELATOR_LATE_TCL = flow/correlator/global_route.tcl flow/correlator/pre_global_route.tcl flow/correlator/boundary_diodes.tcl \
                       flow/correlator/parasitics.tcl flow/correlator/net_names.tcl
@@ -269,7 +269,12 @@ $(QUARTER_VIEWS) &: $(Q)/stamps/views
 
 QUARTER_VIEW_VARS = ODB=$(QUARTER_VIEW_ODB) PARASITICS=$(QUARTER_VIEW_RC) VIEW_SDC=$(QV)/quarter_views.sdc VIEW_DIR=$(QV)
 
-views-quarter: $(QUARTER_VIEWS)
+views-quarter: $(QUARTER_VIEWS) $(QV)/quarter.spef
+
+# Hand-off netlist, parasitics and constraints of the ECO layout
+$(QV)/quarter.spef: $(Q)/eco.def flow/quarter/handoff.tcl constraints/quarter_func.sdc | $(QUARTER_VIEWS)
+	$(call layout_script,flow/quarter/handoff.tcl,$(QV)/handoff.log,ODB=$(QE)/6_final.odb VIEW_SDC=$(QV)/quarter_views.sdc VIEW_DIR=$(QV))
+	@ls -l $(QV)/quarter.v $(QV)/quarter.spef $(QV)/quarter.sdc
 
 # Equivalence of the placed netlist with the RTL
 $(Q)/placed.v: $(Q)/place.def

@@ -19,6 +19,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "quarter"
 lef  = "build/quarter/views/quarter.lef"
+gds  = "build/quarter/eco.gds"
 lib  = { slow = "build/quarter/views/quarter_slow.lib", typical = "build/quarter/views/quarter_typ.lib", fast = "build/quarter/views/quarter_fast.lib" }
 
 # Scan flip-flops replace the plain ones after the floorplan, and the chains are
