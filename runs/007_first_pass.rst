@@ -2,8 +2,8 @@
 .. 007_first_pass.rst : both levels rebuilt to GDS and sign-off
 .. ===========================================================================
 
-Runs 013 to 024: the quarter rebuilt to a clean layout
-=======================================================
+Runs 013 to 026: the quarter rebuilt and signed off
+===================================================
 
 The quarter was rebuilt from the floorplan with the scan swap's fixed
 first-stage rule. Four findings of these runs changed the RTL or the flow
@@ -94,6 +94,39 @@ final    +0.579    +0.085  -         0    28,991  0.541
 
 The final layout times at +2.196 ns in shift mode, and at +0.370 ns as the
 ECO times the sign-off's slow corner, so the ECO changed nothing.
+
+Run 026: whole sign-off of the quarter
+--------------------------------------
+
+The whole sign-off of run 024's layout (``signoff run signoff/quarter.toml
+-j 6 --record``, 41 minutes, most of it in DRC) passed:
+
+::
+
+    PASS  slack        39 of 39 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  crossings    9 of 9 items passed
+    PASS  lvs          10 of 10 items passed
+    PASS  drc          3 of 3 items passed, 2474 s
+    SIGNOFF PASS quarter: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+The following table gives its main figures, as recorded in
+``runs/signoff.csv``.
+
+========================  ==================
+Figure                    Value
+========================  ==================
+Setup slack, slow         +0.498 ns
+Hold slack, fast          +0.042 ns
+Shift setup, slow         +1.976 ns
+Clock latency, skew       1.333 ns, 0.146 ns
+Port skew                 0.072 ns
+Utilization               54.1%
+Placed cells              28,991
+Power (workload)          17.3 mW
+Static IR drop            0.066% (0.79 mV)
+Wire length               2.47 m
+========================  ==================
 
 Runs 025 to 031: the top on the clean quarter
 ==============================================
@@ -267,3 +300,32 @@ its own 0.150 ns limit on the ring_clk spread at the slow corner:
 
 The scan shift check passes all nine chains of both levels on these
 netlists.
+
+Runs 036 and 037: the top's whole sign-off
+==========================================
+
+Run 036, the first whole run on the layout of run 034, stopped its LVS at
+the quarter:
+
+::
+
+    error inside/quarter: nothing shows that this macro is clean: give its SPICE as
+          netlist, or give its gds and sign that off first
+
+The top's configuration now names the quarter's GDS, whose own whole
+sign-off (run 026) passed, and run 037 repeated the whole run
+(``signoff run signoff/correlator.toml -j 12 --record``). The verdicts that
+had come in when this record was written:
+
+::
+
+    PASS  lock, size, design, structure, equiv, crossings, antenna, placement, bench,
+          gatesim, parasitics, electrical, grid, slack (45 items), corners, rtl, macros,
+          power, coverage, clocks, exceptions, constrained, ir, sdc, mutants, routing,
+          lvs (11 items, 1993 s)
+    N/A   frozen, rebuilt
+    drc   extra rule decks 1, 2 and 3: 0 errors each; decks 0, 4, 5, the wells
+          and the base deck still running after 60 minutes
+
+The slack check's 45 items, setup, hold, recovery and removal in both modes
+at the slow, typical and fast corners, all passed.

@@ -57,6 +57,8 @@ Run    Level       S       Stage      WNS ns  TNS ns  Hold    Overflow  DRC  Cel
 033    correlator  6       final      -0.000  0       +0.061  0 (grt)   0    23,288     0.463  lockup latches in the RTL
 034    correlator  6       eco        -0.000  0       +0.061  -         0    23,288     0.463  strip[43] -0.014 -> +0.587 ns
 035    both        6       flat       +0.000  0       +0.039  -         -    -          -      runs 024 and 034 (budget_record)
+036    correlator  6       sign-off   -       -       -       -         -    23,288     0.463  stopped: LVS needs the quarter's GDS
+037    correlator  6       sign-off   pass    0       pass    -         -    23,288     0.463  whole run; DRC not ended at landing (007)
 =====  ==========  ======  =========  ======  ======  ======  ========  ===  =========  =====  ========================================
 
 Cells of a placed run count every instance but fill and taps. Run 002 had
