@@ -324,8 +324,16 @@ had come in when this record was written:
           power, coverage, clocks, exceptions, constrained, ir, sdc, mutants, routing,
           lvs (11 items, 1993 s)
     N/A   frozen, rebuilt
-    drc   extra rule decks 1, 2 and 3: 0 errors each; decks 0, 4, 5, the wells
-          and the base deck still running after 60 minutes
+    drc   base decks (front, back, wells) and extra rule decks 1, 2 and 3: 0 errors;
+          extra deck 5: 10 errors, M3.d 5 and M4.d 5; extra decks 0 and 4 still
+          running after 85 minutes
+
+The ten markers are shapes under the minimum area (0.144 um2): on Metal4,
+0.2 by 0.52 um at the quarters' north edges, at x = 1,497.5 um in each of
+the four and at 1,267.6 um in ``u_quarter_1``; on Metal3, 0.29 by 0.2 um
+along ``u_quarter_1``'s west edge (x = 3,015.3 um, y = 396 to 437 um). The
+quarter's own whole sign-off, on the same GDS, reported no DRC marker, and
+the cause is not yet found. The item stands in ``signoff/pending``.
 
 The slack check's 45 items, setup, hold, recovery and removal in both modes
 at the slow, typical and fast corners, all passed.

@@ -58,7 +58,7 @@ Run    Level       S       Stage      WNS ns  TNS ns  Hold    Overflow  DRC  Cel
 034    correlator  6       eco        -0.000  0       +0.061  -         0    23,288     0.463  strip[43] -0.014 -> +0.587 ns
 035    both        6       flat       +0.000  0       +0.039  -         -    -          -      runs 024 and 034 (budget_record)
 036    correlator  6       sign-off   -       -       -       -         -    23,288     0.463  stopped: LVS needs the quarter's GDS
-037    correlator  6       sign-off   pass    0       pass    -         -    23,288     0.463  whole run; DRC not ended at landing (007)
+037    correlator  6       sign-off   pass    0       pass    -         10   23,288     0.463  whole run; 10 min-area markers (007)
 =====  ==========  ======  =========  ======  ======  ======  ========  ===  =========  =====  ========================================
 
 Cells of a placed run count every instance but fill and taps. Run 002 had
