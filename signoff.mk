@@ -5,7 +5,7 @@
 SIGNOFF_CORES   ?= 12
 SIGNOFF_SUMMARY := build/signoff_summary.txt
 
-.PHONY: signoff signoff-layouts signoff-quarter signoff-correlator signoff-own
+.PHONY: signoff signoff-layouts signoff-quarter signoff-correlator signoff-own min-area min-area-fault
 
 # Every step runs even when one before it fails, so that one call gives every
 # verdict; the target fails at the end if any step did. The two whole sign-off
@@ -13,7 +13,7 @@ SIGNOFF_SUMMARY := build/signoff_summary.txt
 SIGNOFF_STEPS = signoff-quarter signoff-correlator \
                 floorplan-check-quarter floorplan-check-correlator floorplan-check-fault \
                 scan-shift-check scan-shift-fault flat-timing clock-report clock-report-fault \
-                reset-x-check reset-x-fault pictures
+                reset-x-check reset-x-fault min-area min-area-fault pictures
 
 signoff: signoff-layouts
 	@rm -f $(SIGNOFF_SUMMARY)
@@ -34,3 +34,39 @@ signoff-quarter:
 
 signoff-correlator:
 	signoff run signoff/correlator.toml -j $(SIGNOFF_CORES) --record
+
+# ----------------------------------------------------------------------
+# Minimum metal area of the top with the quarter's own GDS in place
+# ----------------------------------------------------------------------
+# Stands in for the rules M3.d and M4.d of the top's sign-off DRC, whose
+# checked layout holds only pieces of the quarters' edges (signoff/pending).
+# The probes are the ten places that it marks (run 037); the check prints the
+# area of the merged polygon at each.
+MIN_AREA_DIR    = build/min_area
+MIN_AREA_PYTHON ?= $(or $(PYTHON_EXE),python3)
+MIN_AREA_ARGS   = --gds $(C)/eco.gds --top correlator --macro quarter=$(Q)/eco.gds \
+                  --rule M3.d:30/0:0.144 --rule M4.d:50/0:0.144
+MIN_AREA_PROBES = $(foreach x,1512.6 4512.6 7512.6 10512.6,--probe M4.d:$(x),465.665) \
+                  --probe M4.d:4282.68,465.245 \
+                  $(foreach y,396.48 406.14 410.76 414.54 436.8,--probe M3.d:3015.48,$(y))
+
+min-area: $(C)/eco.gds $(Q)/eco.gds
+	@mkdir -p $(MIN_AREA_DIR)
+	$(MIN_AREA_PYTHON) flow/min_area.py $(MIN_AREA_ARGS) $(MIN_AREA_PROBES) \
+	  > $(MIN_AREA_DIR)/check.log 2>&1 && status=0 || status=$$?; \
+	grep "^MIN AREA" $(MIN_AREA_DIR)/check.log; \
+	test $$status -eq 0 && grep -q "^MIN AREA CHECK PASS" $(MIN_AREA_DIR)/check.log
+
+# The same on a copy with an isolated 0.2 x 0.52 um Metal4 rectangle, the
+# size of the marked shapes, in the top's west margin: it passes only if the
+# check fails on that rectangle and nothing else
+min-area-fault: $(C)/eco.gds $(Q)/eco.gds
+	@mkdir -p $(MIN_AREA_DIR)
+	$(MIN_AREA_PYTHON) flow/min_area.py $(MIN_AREA_ARGS) --inject 50/0:5.0,1000.0,5.2,1000.52 \
+	  > $(MIN_AREA_DIR)/fault.log 2>&1 && status=0 || status=$$?; \
+	grep "^MIN AREA" $(MIN_AREA_DIR)/fault.log; \
+	test $$status -eq 1 \
+	  && grep -q "^MIN AREA M4.d .* 1 under 0.144 um2 FAIL" $(MIN_AREA_DIR)/fault.log \
+	  && grep -q "^MIN AREA   M4.d 0.1040 um2 at (5.000,1000.000;5.200,1000.520)" $(MIN_AREA_DIR)/fault.log \
+	  && grep -q "^MIN AREA CHECK FAIL: M4.d$$" $(MIN_AREA_DIR)/fault.log \
+	  && echo "Min-area check failed on the copy with the isolated rectangle, as it must"
