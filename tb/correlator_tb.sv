@@ -114,6 +114,8 @@ module correlator_tb;
   bit            trigger_table [int];
   int            sync_table [int];
   int            core_reset_table [int];
+  bit            reset_pulse_table [int];
+  bit            test_mode_table [int];
   bit            wait_table [int];
   ring_reset_t   ring_resets [$];
   packet_t       packets [$];
@@ -147,6 +149,7 @@ module correlator_tb;
   int            latency_crossing = -1;
   int            latency_cycles   = -1;
   string         field_problem    = "";
+  bit            reset_pulsed     = 1'b0;
   bit            aborted          = 1'b0;
   bit            completed        = 1'b0;
 
@@ -378,6 +381,16 @@ module correlator_tb;
           if (field_problem == "")
             core_reset_table[3 * decimal(fields[1]) + decimal(fields[2])] = decimal(fields[3]);
         end
+        "P": begin
+          expect_fields(fields, 3);
+          if (field_problem == "")
+            reset_pulse_table[3 * decimal(fields[1]) + decimal(fields[2])] = 1'b1;
+        end
+        "M": begin
+          expect_fields(fields, 4);
+          if (field_problem == "")
+            test_mode_table[3 * decimal(fields[1]) + decimal(fields[2])] = (decimal(fields[3]) != 0);
+        end
         "Q": begin
           ring_reset_t ring_reset;
           expect_fields(fields, 3);
@@ -544,6 +557,8 @@ module correlator_tb;
       if (core_reset_table.exists(cycle) && cycle + core_reset_table[cycle] > core_reset_end)
         core_reset_end = cycle + core_reset_table[cycle];
       rst_n = power_on_n && cycle >= core_reset_end;
+      if (test_mode_table.exists(cycle))
+        test_mode = test_mode_table[cycle];
 
       // crossing sync and trigger
       if (sync_table.exists(crossing))
@@ -566,6 +581,15 @@ module correlator_tb;
             mismatch($sformatf("crossing %0d: %0d of %0d queued ring packets returned before the W line",
                                next, packets_done, queued));
         end
+      end
+
+      // The pulse ends within the low half of the cycle, so no clk edge
+      // samples rst_n low
+      if (reset_pulse_table.exists(cycle)) begin
+        rst_n        = 1'b0;
+        reset_pulsed = 1'b1;
+        #((period_ps / 4) * 1ps);
+        rst_n = power_on_n && cycle >= core_reset_end;
       end
     end
   endtask
@@ -811,8 +835,9 @@ module correlator_tb;
         latency_cycles = cycle - 3 * latency_crossing;
 
       // L1 frames, one word a crossing
-      if (!rst_n)
+      if (!rst_n || reset_pulsed)
         reset_seen = 1'b1;
+      reset_pulsed = 1'b0;
       if (phase != 0) begin
         if (!lane_upset && !reset_seen && l1_lane !== lane_word) begin
           mismatch($sformatf("crossing %0d: l1_lane moved from 0x%04x to 0x%04x in phase %0d",
