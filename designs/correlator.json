@@ -71,7 +71,8 @@
       "+case=latency",
       "+case=core_reset",
       "+case=ring_reset",
-      "+case=sync_lanes"
+      "+case=sync_lanes",
+      "+case=test_reset"
     ]
   },
   "spec": "doc/specification.rst",
