@@ -1,4 +1,19 @@
 name,figure,value
+correlator,bench_l1_rate_khz,750
+correlator,bench_stub_latency_cycles,18
+correlator,cell_area_um2,410450
+correlator,core_area_um2,1.32451e+07
+correlator,die_area_um2,1.32451e+07
+correlator,excepted_endpoints,7816
+correlator,exceptions,16
+correlator,hold_slack_ns,0.056371
+correlator,max_delays_ns,8.333
+correlator,period_ns,8.333
+correlator,power_mw,85.76
+correlator,setup_slack_ns,0
+correlator,synth_cells,11397
+correlator,timed_endpoints,28528
+correlator,wire_length_um,5.53113e+06
 quarter,bench_l1_rate_khz,750
 quarter,bench_stub_latency_cycles,18
 quarter,cell_area_um2,452172

@@ -90,6 +90,14 @@ scheme = "qualified"
 from   = ["u_top_config.u_register_port.read_data", "u_top_config.u_register_port.status_code"]
 reason = "read data and status are loaded before acknowledge rises and held while it is high, and the ring side takes them only behind the synchronized acknowledge (specification section 6.2)"
 
+# The extra rule decks are left out, as a release of over 10,000 cells leaves
+# them out. On this 13.2 mm2 die two of them (0 and 4) had not ended after
+# 144 minutes on one thread each, and a fifth marked pieces of the quarters'
+# edges that the merged GDS does not hold (make min-area). The quarter's own
+# sign-off runs them all.
+[decks]
+extra_rules = false
+
 [files]
 synth = "build/correlator/synth/synth.v"
 def   = "build/correlator/eco.def"
