@@ -59,10 +59,14 @@ Run    Level       S       Stage      WNS ns  TNS ns  Hold    Overflow  DRC  Cel
 035    both        6       flat       +0.000  0       +0.039  -         -    -          -      runs 024 and 034 (budget_record)
 036    correlator  6       sign-off   -       -       -       -         -    23,288     0.463  stopped: LVS needs the quarter's GDS
 037    correlator  6       sign-off   pass    0       pass    -         10   23,288     0.463  whole run; 10 min-area markers (007)
+038    correlator  6       sign-off   pass    0       pass    -         10   23,288     0.463  stopped: extra decks 0, 4 over 144 min
+039    correlator  6       sign-off   0.000   0       +0.056  -         0    23,288     0.463  no extra decks; levels fails (007)
+040    quarter     6       sign-off   +0.498  0       +0.042  -         0    28,991     0.541  run 026 again, SIGNOFF PASS (28 checks)
+041    correlator  6       sign-off   0.000   0       +0.056  -         0    23,288     0.463  whole run, SIGNOFF PASS (30 checks)    
 =====  ==========  ======  =========  ======  ======  ======  ========  ===  =========  =====  ========================================
 
 Cells of a placed run count every instance but fill and taps. Run 002 had
--0.834 to -1.666 ns over three seeds. Runs 013 to 031 are recorded in
+-0.834 to -1.666 ns over three seeds. Runs 013 to 041 are recorded in
 ``007_first_pass.rst``. The WNS of an ``eco`` row is the ECO's own timing at
 the sign-off's slow-corner capacitance; the other flow rows use the flow's
 extraction. The placed and global-route WNS of -0.000 ns at the top is the
