@@ -38,10 +38,10 @@ signoff-correlator:
 # ----------------------------------------------------------------------
 # Minimum metal area of the top with the quarter's own GDS in place
 # ----------------------------------------------------------------------
-# Stands in for the rules M3.d and M4.d of the top's sign-off DRC, whose
-# checked layout holds only pieces of the quarters' edges (signoff/pending).
-# The probes are the ten places that it marks (run 037); the check prints the
-# area of the merged polygon at each.
+# The rules M3.d and M4.d, which the top's sign-off leaves out with the
+# extra rule decks. The probes are the ten places that those decks marked on
+# pieces of the quarters' edges (run 037); the check prints the area of the
+# merged polygon at each.
 MIN_AREA_DIR    = build/min_area
 MIN_AREA_PYTHON ?= $(or $(PYTHON_EXE),python3)
 MIN_AREA_ARGS   = --gds $(C)/eco.gds --top correlator --macro quarter=$(Q)/eco.gds \

@@ -2,8 +2,8 @@
 # ----------------------------------------------------------------------
 # min_area.py    Minimum metal area over a merged top GDS
 # ----------------------------------------------------------------------
-# The top's sign-off DRC sees only pieces of each quarter's edges, so this
-# stands in for its minimum-area rules with the quarter's own GDS in place.
+# The top's sign-off leaves out the rule deck that holds the minimum-area
+# rules, whose checked layout kept only pieces of each quarter's edges.
 # Exit status 2 means that the check could not run.
 # ----------------------------------------------------------------------
 
