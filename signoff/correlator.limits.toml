@@ -108,3 +108,10 @@ min    = 750
 [[goal]]
 figure = "bench_stub_latency_cycles"
 max    = 24
+
+# Outline from 46% utilization at RTL freeze, the quarter outlines counted as
+# macros: 12,000.00 x 1,103.76 um (13,245,120 um2), to within about 150 um2
+[[goal]]
+figure = "die_area_um2"
+min    = 13245000
+max    = 13245300

@@ -37,3 +37,10 @@ uncertainty_ns = [0.05, 0.25]
 [routing]
 top_layer        = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# Outline from 52% utilization at RTL freeze: 2,970.00 x 468.72 um
+# (1,392,098 um2), to within about 100 um2
+[[goal]]
+figure = "die_area_um2"
+min    = 1392000
+max    = 1392200
