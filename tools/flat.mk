@@ -4,15 +4,19 @@
 
 FLAT             := build/flat
 FLAT_QUARTER_DEF ?= build/quarter/eco.def
-FLAT_QUARTER_V   ?= build/quarter/eco.v
+FLAT_QUARTER_ODB ?= $(QE)/6_final.odb
 FLAT_TOP_DEF     ?= build/correlator/eco.def
-FLAT_TOP_V       ?= build/correlator/eco.v
+FLAT_TOP_ODB     ?= $(CE)/6_final.odb
 FLAT_QUARTER_LEF ?= build/quarter/views/quarter.lef
+FLAT_QUARTER_V    = $(FLAT)/netlist/quarter.v
+FLAT_TOP_V        = $(FLAT)/netlist/correlator.v
+SIGNOFF_TOP_DIR  ?= build/signoff/correlator
 RUN_NAME         ?= unnamed
 
-# Wire capacitance of each corner against the nominal extraction, the slow
-# one as the quarter's ECO takes it
-FLAT_CAP_SCALES = slow $(ECO_CAP_SCALE) fast 0.88
+# Resistance and capacitance of each corner against the nominal extraction:
+# maximum RC for the slow corner and minimum RC for the fast one, and the
+# capacitance alone as the top's sign-off scales it, for the correlation
+FLAT_RC_SCALES = slow 1.12 1.12 fast 0.88 0.88 slow_cap 1 1.12 fast_cap 1 0.88
 
 # Port register limits as sign-off sets them, and the spread of the placements
 PORT_SKEW_SHARE          ?= 0.02
@@ -28,7 +32,7 @@ FAULT_PORT      ?= strip[0]
 FAULT_CELL      ?= sg13g2_dlygate4sd3_1
 FAULT_STAGES    ?= 3
 
-FLAT_INPUTS = $(FLAT_QUARTER_DEF) $(FLAT_QUARTER_V) $(FLAT_TOP_DEF) $(FLAT_TOP_V) $(FLAT_QUARTER_LEF)
+FLAT_INPUTS = $(FLAT_QUARTER_DEF) $(FLAT_QUARTER_ODB) $(FLAT_TOP_DEF) $(FLAT_TOP_ODB) $(FLAT_QUARTER_LEF)
 
 FLAT_LEVELS = BLOCK=quarter TOP=correlator BLOCK_NETLIST=$(FLAT_QUARTER_V) TOP_NETLIST=$(FLAT_TOP_V)
 
@@ -43,41 +47,61 @@ CLOCK_REPORT_VARS = $(FLAT_LEVELS) BLOCK_SDC=constraints/quarter_func.sdc TOP_SD
 flat-spef flat-timing clock-report clock-report-fault: THREADS := 4
 
 # ----------------------------------------------------------------------
-# Extraction of each level from its DEF
+# Netlists and extraction of each level from its database
 # ----------------------------------------------------------------------
-# The inputs are checked here, not named as prerequisites, so that a
-# flat run never starts a rebuild of either level.
+# The inputs are checked here, not named as prerequisites, so that a flat
+# run never starts a rebuild of either level. The netlists keep every cell
+# of the layout, the antenna diodes too, so that every pin the SPEF names
+# has its load.
 flat-spef:
 	@for file in $(FLAT_INPUTS); do \
 	  [ -f $$file ] || { echo "FLAT FAIL: $$file not found"; exit 1; }; \
 	done
-	@mkdir -p $(FLAT)/spef
-	$(call layout_script,flow/flat_timing.tcl,$(FLAT)/spef/quarter.log,STEP=extract \
+	@mkdir -p $(FLAT)/spef $(FLAT)/netlist
+	$(call layout_script,flow/write_netlist.tcl,$(FLAT)/netlist/quarter.log,ODB=$(FLAT_QUARTER_ODB) NETLIST=$(FLAT_QUARTER_V))
+	$(call layout_script,flow/write_netlist.tcl,$(FLAT)/netlist/correlator.log,ODB=$(FLAT_TOP_ODB) NETLIST=$(FLAT_TOP_V))
+	$(call layout_script,flow/extract.tcl,$(FLAT)/spef/quarter.log, \
 	  LEFS="$(QUARTER_LEFS)" DEF=$(FLAT_QUARTER_DEF) SPEF_BASE=$(FLAT)/spef/quarter \
-	  CUT_OHMS="$(ECO_CUT_OHMS)" CAP_SCALES="$(FLAT_CAP_SCALES)")
-	$(call layout_script,flow/flat_timing.tcl,$(FLAT)/spef/correlator.log,STEP=extract \
+	  CUT_OHMS="$(ECO_CUT_OHMS)" RC_SCALES="$(FLAT_RC_SCALES)")
+	$(call layout_script,flow/extract.tcl,$(FLAT)/spef/correlator.log, \
 	  LEFS="$(PLATFORM_LEFS) $(FLAT_QUARTER_LEF)" DEF=$(FLAT_TOP_DEF) SPEF_BASE=$(FLAT)/spef/correlator \
-	  CUT_OHMS="$(ECO_CUT_OHMS)" CAP_SCALES="$(FLAT_CAP_SCALES)")
-	@grep -h "^FLAT" $(FLAT)/spef/quarter.log $(FLAT)/spef/correlator.log
+	  CUT_OHMS="$(ECO_CUT_OHMS)" RC_SCALES="$(FLAT_RC_SCALES)")
+	@grep -h "^EXTRACTED" $(FLAT)/spef/quarter.log $(FLAT)/spef/correlator.log
 
 # ----------------------------------------------------------------------
-# Flat timing at each corner in a session of its own, then the record
+# Flat timing, each mode and corner in a session of its own, then the record
 # ----------------------------------------------------------------------
+# $(call flat_session,NAME,CORNER,LIBS,MODE,CHECKS[,VARIABLES])
+define flat_session
+	$(call layout_script,flow/flat_timing.tcl,$(FLAT)/$(1).log,CORNER=$(2) LIBS="$(3)" MODE=$(4) CHECKS="$(5)" \
+	  $(FLAT_LEVELS) TOP_SPEF=$(FLAT)/spef/correlator_$(2).spef BLOCK_SPEF=$(FLAT)/spef/quarter_$(2).spef \
+	  SDC=constraints/correlator_$(4).sdc REPORT=$(FLAT)/$(1).txt $(6))
+	@! grep -q "STA-1647" $(FLAT)/$(1).log || { grep -m5 "STA-1647" $(FLAT)/$(1).log; echo "FLAT FAIL: SPEF pins missing from the netlists"; exit 1; }
+endef
+
+FLAT_SIGNOFF_SLOW = $(SIGNOFF_TOP_DIR)/timing/func/slow_1p08V_125C/sta.tsv
+FLAT_SIGNOFF_FAST = $(SIGNOFF_TOP_DIR)/timing/func/fast_1p32V_m40C/sta.tsv
+
 flat-timing: flat-spef
-	$(call layout_script,flow/flat_timing.tcl,$(FLAT)/flat_slow.log,STEP=time CORNER=slow LIBS="$(SLOW_LIBS)" \
-	  $(FLAT_LEVELS) TOP_SPEF=$(FLAT)/spef/correlator_slow.spef BLOCK_SPEF=$(FLAT)/spef/quarter_slow.spef \
-	  SDC=constraints/correlator_func.sdc REPORT=$(FLAT)/flat_slow.txt)
-	$(call layout_script,flow/flat_timing.tcl,$(FLAT)/flat_fast.log,STEP=time CORNER=fast LIBS="$(FAST_LIBS)" \
-	  $(FLAT_LEVELS) TOP_SPEF=$(FLAT)/spef/correlator_fast.spef BLOCK_SPEF=$(FLAT)/spef/quarter_fast.spef \
-	  SDC=constraints/correlator_func.sdc REPORT=$(FLAT)/flat_fast.txt)
-	@grep -h -E "^FLAT (path_group|design)" $(FLAT)/flat_slow.log $(FLAT)/flat_fast.log
-	@echo "FLAT SPEF pins that the netlists lack: $$(grep -c 'STA-1647' $(FLAT)/flat_slow.log || true)"
-	python3 flow/budget_record.py --setup $(FLAT)/flat_slow.txt --hold $(FLAT)/flat_fast.txt \
-	  --spef-pins-missing $$(grep -c 'STA-1647' $(FLAT)/flat_slow.log || true) \
-	  --sdc constraints/quarter_func.sdc --run-name "$(RUN_NAME)" --target flat-timing \
+	python3 flow/budget_record.py endpoints --signoff $(FLAT_SIGNOFF_SLOW) --check setup --count 20 --output $(FLAT)/endpoints_slow.txt
+	python3 flow/budget_record.py endpoints --signoff $(FLAT_SIGNOFF_FAST) --check hold --count 20 --output $(FLAT)/endpoints_fast.txt
+	$(call flat_session,func_slow,slow,$(SLOW_LIBS),func,setup hold,ENDPOINTS=$(FLAT)/endpoints_slow.txt)
+	$(call flat_session,func_fast,fast,$(FAST_LIBS),func,hold,ENDPOINTS=$(FLAT)/endpoints_fast.txt)
+	$(call flat_session,shift_slow,slow,$(SLOW_LIBS),shift,setup hold)
+	$(call flat_session,shift_fast,fast,$(FAST_LIBS),shift,hold)
+	$(call flat_session,correlation_slow,slow_cap,$(SLOW_LIBS),func,setup,ENDPOINTS=$(FLAT)/endpoints_slow.txt)
+	$(call flat_session,correlation_fast,fast_cap,$(FAST_LIBS),func,hold,ENDPOINTS=$(FLAT)/endpoints_fast.txt)
+	@grep -h -E "^FLAT (path_group|design)" $(FLAT)/func_*.log $(FLAT)/shift_*.log
+	python3 flow/budget_record.py record --flat $(FLAT) \
+	  --signoff-slow $(FLAT_SIGNOFF_SLOW) --signoff-fast $(FLAT_SIGNOFF_FAST) \
+	  --signoff-spef-slow $(SIGNOFF_TOP_DIR)/parasitics/slow_1p08V_125C.spef \
+	  --signoff-spef-fast $(SIGNOFF_TOP_DIR)/parasitics/fast_1p32V_m40C.spef \
+	  --sdc constraints/quarter_func.sdc --shift-sdc constraints/quarter_shift.sdc \
+	  --rebudget runs/rebudget.csv $(REBUDGET_OPTION) --run-name "$(RUN_NAME)" --target flat-timing \
 	  --source quarter_layout=$(FLAT_QUARTER_DEF) --source quarter_netlist=$(FLAT_QUARTER_V) \
 	  --source top_layout=$(FLAT_TOP_DEF) --source top_netlist=$(FLAT_TOP_V) \
-	  --source quarter_lef=$(FLAT_QUARTER_LEF) --output runs/budget_record.rst
+	  --source quarter_lef=$(FLAT_QUARTER_LEF) --source top_signoff_setup=$(FLAT_SIGNOFF_SLOW) \
+	  --source top_signoff_hold=$(FLAT_SIGNOFF_FAST) --output runs/budget_record.rst
 
 # ----------------------------------------------------------------------
 # Clock insertion and port register skew, both levels and corners
