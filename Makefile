@@ -41,7 +41,7 @@ CORRELATOR_FLOW = flow/correlator/config.mk $(filter-out $(CORRELATOR_LATE_TCL) 
                   constraints/correlator_func.sdc \
                   constraints/correlator_flow.sdc
 # Scripts that only read finished layouts restart no stage
-CHECK_SCRIPTS   = flow/picture.tcl flow/flat_timing.tcl flow/clock_report.tcl
+CHECK_SCRIPTS   = flow/picture.tcl flow/flat_timing.tcl flow/clock_report.tcl flow/extract.tcl
 SHARED_FLOW     = tools/tools.mk $(filter-out $(CHECK_SCRIPTS) $(LATE_FLOW),$(wildcard flow/*.tcl))
 
 .PHONY: all synth-quarter floorplan-quarter place-quarter cts-quarter grt-quarter route-quarter final-quarter \
@@ -255,12 +255,21 @@ QUARTER_VIEW_ODB    = $(QE)/6_final.odb
 QUARTER_VIEW_RC     = extracted
 endif
 
-$(Q)/stamps/views: $(QUARTER_VIEW_SOURCE) flow/quarter/abstract.tcl constraints/quarter_func.sdc FORCE
+# Each corner's view and SPEF come from that corner's extraction: maximum RC
+# at slow, minimum at fast, nominal at typical, as flat timing takes them
+QUARTER_RC_SCALES = slow 1.12 1.12 fast 0.88 0.88 typ 1 1
+
+$(Q)/stamps/views: $(QUARTER_VIEW_SOURCE) flow/quarter/abstract.tcl flow/extract.tcl constraints/quarter_func.sdc FORCE
 	$(stamp)
 
 $(QUARTER_VIEWS) &: $(Q)/stamps/views
 	@mkdir -p $(QV)
 	grep -v "set_driving_cell" constraints/quarter_func.sdc > $(QV)/quarter_views.sdc
+ifneq ($(QUARTER_VIEW_STAGE),place)
+	$(call layout_script,flow/extract.tcl,$(QV)/extract.log,LEFS="$(QUARTER_LEFS)" DEF=$(QUARTER_VIEW_SOURCE) \
+	  SPEF_BASE=$(QV)/quarter CUT_OHMS="$(ECO_CUT_OHMS)" RC_SCALES="$(QUARTER_RC_SCALES)")
+	@grep -h "^EXTRACTED" $(QV)/extract.log
+endif
 	$(call layout_script,flow/quarter/abstract.tcl,$(QV)/slow.log,CORNER=slow $(QUARTER_VIEW_VARS))
 	$(call layout_script,flow/quarter/abstract.tcl,$(QV)/fast.log,CORNER=fast $(QUARTER_VIEW_VARS))
 	$(call layout_script,flow/quarter/abstract.tcl,$(QV)/typ.log,CORNER=typ $(QUARTER_VIEW_VARS))
@@ -269,12 +278,13 @@ $(QUARTER_VIEWS) &: $(Q)/stamps/views
 
 QUARTER_VIEW_VARS = ODB=$(QUARTER_VIEW_ODB) PARASITICS=$(QUARTER_VIEW_RC) VIEW_SDC=$(QV)/quarter_views.sdc VIEW_DIR=$(QV)
 
-views-quarter: $(QUARTER_VIEWS) $(QV)/quarter.spef
+views-quarter: $(QUARTER_VIEWS) $(QV)/quarter.v
 
-# Hand-off netlist, parasitics and constraints of the ECO layout
-$(QV)/quarter.spef: $(Q)/eco.def flow/quarter/handoff.tcl constraints/quarter_func.sdc | $(QUARTER_VIEWS)
+# Hand-off netlist and constraints of the ECO layout; its SPEF of each corner
+# is the one its view was written from
+$(QV)/quarter.v: $(Q)/eco.def flow/quarter/handoff.tcl constraints/quarter_func.sdc | $(QUARTER_VIEWS)
 	$(call layout_script,flow/quarter/handoff.tcl,$(QV)/handoff.log,ODB=$(QE)/6_final.odb VIEW_SDC=$(QV)/quarter_views.sdc VIEW_DIR=$(QV))
-	@ls -l $(QV)/quarter.v $(QV)/quarter.spef $(QV)/quarter.sdc
+	@ls -l $(QV)/quarter.v $(QV)/quarter_*.spef $(QV)/quarter.sdc
 
 # Equivalence of the placed netlist with the RTL
 $(Q)/placed.v: $(Q)/place.def

@@ -13,7 +13,7 @@ if {$::env(PARASITICS) eq "placement"} {
     estimate_parasitics -placement
 } else {
     set_propagated_clock [all_clocks]
-    extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+    read_spef $::env(VIEW_DIR)/quarter_$corner.spef
 }
 
 # The model carries the partition's own clock tree, not the source's latency
