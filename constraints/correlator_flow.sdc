@@ -9,3 +9,9 @@ source constraints/correlator_func.sdc
 # every reset pin) fall under the same set_max_delay as in the functional
 # mode, so the reset trees are repaired for both modes.
 unset_case_analysis [get_ports test_mode]
+
+# The quarters' own bound on each reset is 4.70 ns (ring_rst_n 4.80) from
+# their pins, which leaves the top 3.63 ns of the 8.333 ns to reach them. The
+# flow keeps the top's reset trunks to the quarter pins within 3.2 ns.
+set_max_delay 3.2 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_quarter_*/rst_n}]
+set_max_delay 3.2 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_pins {u_quarter_*/ring_rst_n}]

@@ -55,7 +55,9 @@ set_input_delay  {*}$core -min 0.0  $scan_clk_inputs
 set_output_delay {*}$core -max 10.0 $scan_clk_outputs
 set_output_delay {*}$core -min 0.0 $scan_clk_outputs
 
-set_input_delay {*}$core 0.0 [get_ports rst_n]
+# The reset bound below runs from the port itself, so its delay counts from the
+# clock edge and not from the mean arrival at the registers
+set_input_delay -clock clk 0.0 [get_ports rst_n]
 
 # ----------------------------------------------------------------------
 # ring_clk interfaces
@@ -72,7 +74,8 @@ set_input_delay  {*}$ring -min 0.0  [get_ports {scan_in[8]}]
 set_output_delay {*}$ring -max 10.0 [get_ports {scan_out[8]}]
 set_output_delay {*}$ring -min 0.0  [get_ports {scan_out[8]}]
 
-set_input_delay {*}$ring 0.0 [get_ports ring_rst_n]
+# As rst_n, counted from the clock edge
+set_input_delay -clock ring_clk 0.0 [get_ports ring_rst_n]
 
 # ----------------------------------------------------------------------
 # Asynchronous inputs and crossings

@@ -74,71 +74,85 @@ synth = "build/quarter/synth/synth.v"
 def   = "build/quarter/eco.def"
 gds   = "build/quarter/eco.gds"
 
-# Port budgets of the partition, one set for all four placements
+# Port budgets of the partition, one set for all four placements, from the one
+# rebudget against flat timing (budget record, section 8): the worst
+# placement's top share and a guard band of 0.20 ns for setup and 0.08 ns for
+# hold
 [[timing.port]]
 name    = "*"
 driver  = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
-name     = "hit*"
-input_ns = [0.0, 5.0]
+name     = "hit[*]"
+input_ns = [-0.15, 5.75]
+
+[[timing.port]]
+name     = "hit_*"
+input_ns = [-0.05, 5.70]
 
 [[timing.port]]
 name     = "strip*"
-input_ns = [0.0, 5.5]
+input_ns = [0.0, 7.15]
 
 [[timing.port]]
 name     = "crossing_phase*"
-input_ns = [0.0, 5.5]
+input_ns = [0.05, 6.15]
 
 [[timing.port]]
 name     = "l1_write_address*"
-input_ns = [0.0, 5.5]
+input_ns = [0.0, 6.15]
 
 [[timing.port]]
 name     = "l1_read*"
-input_ns = [0.0, 5.5]
+input_ns = [0.0, 6.85]
 
+# Tied to constants at the top, so no path to rebudget
 [[timing.port]]
 name     = "quarter_index*"
 input_ns = [0.0, 5.5]
 
 [[timing.port]]
 name      = "stub*"
-output_ns = [0.0, 5.5]
+output_ns = [0.05, 6.00]
 
 [[timing.port]]
 name      = "l1_data*"
-output_ns = [0.0, 5.5]
+output_ns = [0.0, 6.70]
 
 [[timing.port]]
 name      = "l1_valid"
-output_ns = [0.0, 5.5]
+output_ns = [0.0, 6.70]
 
 [[timing.port]]
 name     = "ring_in*"
-input_ns = [0.0, 30.0]
+input_ns = [0.30, 4.95]
 
 [[timing.port]]
 name      = "ring_out*"
-output_ns = [0.0, 30.0]
+output_ns = [0.80, 10.65]
+
+# The scan inputs come through the top's lockup latches, open in the low half
+# of the period; the outputs end at them, so their maximum is the first budget
+[[timing.port]]
+name     = "scan_in[8]"
+modes    = ["shift"]
+input_ns = [0.30, 21.40]
 
 [[timing.port]]
 name     = "scan_in*"
 modes    = ["shift"]
-input_ns = [0.0, 10.0]
+input_ns = [0.05, 22.05]
 
 [[timing.port]]
 name      = "scan_out*"
 modes     = ["shift"]
 output_ns = [0.0, 10.0]
 
-# Scan ports in functional mode keep the budgets of their chain's clock
 [[timing.port]]
 name     = "scan_in[8]"
 modes    = ["func"]
-input_ns = [0.0, 30.0]
+input_ns = [0.30, 51.40]
 
 [[timing.port]]
 name      = "scan_out[8]"
@@ -148,7 +162,7 @@ output_ns = [0.0, 30.0]
 [[timing.port]]
 name     = "scan_in*"
 modes    = ["func"]
-input_ns = [0.0, 5.5]
+input_ns = [0.05, 6.25]
 
 [[timing.port]]
 name      = "scan_out*"
