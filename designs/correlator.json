@@ -72,7 +72,8 @@
       "+case=core_reset",
       "+case=ring_reset",
       "+case=sync_lanes",
-      "+case=test_reset"
+      "+case=test_reset",
+      "+case=reply_reset"
     ]
   },
   "spec": "doc/specification.rst",

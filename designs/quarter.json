@@ -72,7 +72,8 @@
       "+case=latency",
       "+case=core_reset",
       "+case=ring_reset",
-      "+case=sync_lanes"
+      "+case=sync_lanes",
+      "+case=reply_reset"
     ]
   },
   "spec": "doc/specification.rst",

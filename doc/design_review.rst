@@ -114,10 +114,15 @@ T1     medium    With the broadcast reserve          ``crossing_phase`` bypasses
                  an aligning pulse: the first                                        expected values around
                  crossing after a core reset lost                                    resets are not shifted)
                  its stubs.
-T2     low       A core reset starting while the     The reply registers hold still  none: found by reading;
-                 ring side sampled a reply rewrote   while the core is in reset.     the race needs a reset
-                 the status under that edge, so a                                    edge inside the ring's
-                 packet could return 0x00 or 0x03.                                   sampling window
+T2     low       A core reset starting while the     The reply registers hold still  ``reply_reset``: core
+                 ring side sampled a reply rewrote   while the core is in reset.     resets that start 1.25
+                 the status under that edge, so a                                    to 193 ns before the
+                 packet could return 0x00 or 0x03.                                   ring_clk edge that takes
+                                                                                     the reply, at the top
+                                                                                     and ``u_quarter_0``. The
+                                                                                     torn status itself needs
+                                                                                     gate delays and is not
+                                                                                     simulated.
 T3     medium    The quarter's register read ran     Core-side copies of the         ring reads of ``capacity``,
                  from the ring side's address        request, and a register stage   ``seams``, ``core_reset``,
                  through the 68-byte mask mux        by each group of eight mask     ``ring_reset``, ``latency``,
