@@ -16,7 +16,7 @@ export LAYER_PARASITICS_FILE = flow/correlator/parasitics.tcl
 # balanced to the registers inside them.
 export CTS_CLUSTER_SIZE       = 8
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = flow/post_cts.tcl
+export POST_CTS_TCL           = flow/correlator/post_cts.tcl
 # Sign-off times the slow corner with 12% more wire capacitance than the nominal
 # extraction, which cost the long nets of the first layout 0.5 ns
 export SETUP_SLACK_MARGIN     = 0.6
