@@ -19,7 +19,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.20 -pitch 100.8 -offset 12.6
+# Each strap's via stacks down to the rails take horizontal tracks on Metal2 to
+# Metal5 in its gcell column. Over the port registers under the pin cluster
+# those columns were the only edges over capacity (runs 045 and 046), so VDD
+# and VSS straps alternate every 100.8 um, which the static drop allows (0.066%
+# of VDD with 50.4 um in run 040).
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.20 -pitch 201.6 -offset 12.6
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # ----------------------------------------------------------------------

@@ -11,11 +11,35 @@ set band [expr {round(12.0 * $dbu)}]
 set blockage [odb::dbBlockage_create $block [$die xMin] [expr {[$die yMax] - $band}] [$die xMax] [$die yMax]]
 $blockage setMaxDensity 50.0
 
+# Above the two SRAMs the logic has the rest of the height under the pins, and
+# there the gcell columns of the supply straps ran one track over capacity
+# (runs 045 to 047). The logic over each SRAM is kept at most 65% dense, so
+# that the placer moves the rest to the quarter's ends.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set above [odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] [expr {[$die yMax] - $band}]]
+    $above setMaxDensity 65.0
+}
+
 proc is_flop {inst} {
     regexp {^sg13g2_s?df} [[$inst getMaster] getName]
 }
 
-# The register whose D pin a net reaches, through buffers
+# Output of a buffer or inverter, or NULL for any other cell. Registers that
+# reset to 1 hold their port's value inverted, behind an inverter.
+proc repeater_output {inst} {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+        return [$inst findITerm X]
+    }
+    if {[string match sg13g2_inv_* $master]} {
+        return [$inst findITerm Y]
+    }
+    return NULL
+}
+
+# The register whose D pin a net reaches, through buffers and inverters
 proc capture_register {net} {
     for {set depth 0} {$net ne "NULL" && $depth < 4} {incr depth} {
         set next NULL
@@ -25,8 +49,9 @@ proc capture_register {net} {
             if {[is_flop $inst] && [[$iterm getMTerm] getName] eq "D"} {
                 return $inst
             }
-            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-                set next [[$inst findITerm X] getNet]
+            set output [repeater_output $inst]
+            if {$output ne "NULL"} {
+                set next [$output getNet]
             }
         }
         set net $next
@@ -34,7 +59,7 @@ proc capture_register {net} {
     return NULL
 }
 
-# The register that drives a net, through buffers
+# The register that drives a net, through buffers and inverters
 proc driving_register {net} {
     for {set depth 0} {$net ne "NULL" && $depth < 4} {incr depth} {
         set driver NULL
@@ -49,7 +74,7 @@ proc driving_register {net} {
         if {[is_flop $driver]} {
             return $driver
         }
-        if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        if {[repeater_output $driver] eq "NULL"} {
             return NULL
         }
         set net [[$driver findITerm A] getNet]
@@ -171,8 +196,11 @@ puts "Hit registers: [llength $groups] fixed under their pins in $hit_rows rows,
 # ----------------------------------------------------------------------
 # Port registers drift toward the logic they feed, and the top pays for every um on
 # its 12 mm broadcast. Each is fixed under its pin below the hit rows, and so are
-# both stages of each reset synchronizer.
-set port_rows 6
+# both stages of each reset synchronizer. The 72 strip registers each drive a
+# trunk across the whole quarter; dealt over 12 rows, their trunks leave the pin
+# cluster over 45 um of height, where 6 rows left two gcell edges beside it one
+# track over.
+set port_rows 12
 set groups {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
