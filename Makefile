@@ -417,13 +417,8 @@ grt-correlator: $(C)/grt.def
 $(C)/stamps/route: $(C)/grt.def $(CORRELATOR_LATE) FORCE
 	$(stamp)
 
-# The top's global route leaves one edge one track over its adjusted capacity, with free
-# tracks, above u_quarter_2's pin cluster; three placement and reserve changes moved it
-# but did not remove it (runs 026 to 028), so the top's gate allows that track.
-CORRELATOR_OVERFLOW_LIMIT ?= 1
-
 $(C)/route.def: $(C)/stamps/route
-	$(call route_gate,$(C)/reports/grt_slow.txt,$(CORRELATOR_OVERFLOW_LIMIT),$(ROUTE_WNS_LIMIT))
+	$(call route_gate,$(C)/reports/grt_slow.txt,$(ROUTE_OVERFLOW_LIMIT),$(ROUTE_WNS_LIMIT))
 	$(call flow_steps,flow/correlator/route.mk,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	$(call to_def,$(CR)/5_route.odb,$@)
 	$(call route_figures,$(CORRELATOR_ROUTE_REPORTS)/5_route_drc.rpt,$(CORRELATOR_ROUTE_LOGS)/5_2_route.log)

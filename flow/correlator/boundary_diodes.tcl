@@ -2,11 +2,12 @@
 # boundary_diodes.tcl    Antenna diodes at the quarters' pins
 # ----------------------------------------------------------------------
 
-# The quarter's abstract carries no antenna values, so the router sees neither
-# the gates behind a quarter input nor the diffusion behind a quarter output,
-# and long top-level nets across the boundary can break the rule in the GDS
-# while its own check passes. A diode goes beside each quarter input pin and
-# beside each top-level gate that a quarter output drives.
+# The router judges a net across a quarter's edge only by the antenna areas
+# that the abstract gives for the pin, while the layout check of the merged
+# GDS counts the gates inside, and a diode joined only through a higher metal
+# does not protect a lower one. A diode goes beside each quarter input pin and
+# beside each top-level gate that a quarter output drives, so that long
+# top-level nets across the boundary pass both checks.
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]

@@ -19,7 +19,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------
 define_pdn_grid -name top -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid top -layer Metal1    -width 0.44 -followpins
-add_pdn_stripe -grid top -layer TopMetal1 -width 2.20 -pitch 50.4 -offset 12.6
+# Each TopMetal1 strap's via stacks down to the rails take horizontal tracks on
+# Metal2 to Metal5 in its gcell column; the single tracks over capacity of runs
+# 016 and 026 to 028, and of the rebuild with the ring_clk balance, all stood
+# on such columns in the shared logic above u_quarter_2's pin cluster. VDD and
+# VSS straps alternate every 50.4 um, half as many stacks, which the static drop
+# allows (0.072% of VDD in run 041).
+add_pdn_stripe -grid top -layer TopMetal1 -width 2.20 -pitch 100.8 -offset 12.6
 add_pdn_stripe -grid top -layer TopMetal2 -width 3.00 -pitch 50.0 -offset 25.0
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
