@@ -202,6 +202,10 @@ Shared mask column written unlike       a masked pixel in one quarter moves or
 Ring access during a core reset         status 0x02, nothing written
 Core reset during a ring access         status 0x02; the reset clears every
                                         written value
+Core reset that starts after the ring   status 0x01 with the data loaded before
+side has synchronized the reply and     the reset, or 0x02; never another value
+before the ``ring_clk`` edge that takes
+it
 Ring reset during a ring access         packet dropped without a reply; a write
                                         the core side had started completes
                                         whole, others never happen; read back
