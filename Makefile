@@ -515,3 +515,4 @@ include signoff.mk
 include tools/reset_x.mk
 include tools/scan_shift.mk
 include tools/flat.mk
+include handoff.mk
