@@ -1,0 +1,563 @@
+.. ===========================================================================
+.. integration.rst : placing the quarter and building around the top
+.. ===========================================================================
+
+===================================
+Stub correlator: integration notes
+===================================
+
+1 Design
+========
+
+The stub correlator is delivered as two levels. The partition ``quarter``
+is hardened once, with its own database, abstract, timing views, netlist,
+parasitics and one constraint set, and is placed four times in the top
+``correlator``. The top is a strip of 12,000 x 1,103.76 um along the matrix
+edge, delivered as a GDS with the four quarters merged, its netlist and its
+constraints. The hits enter on the north edge, every other signal on the
+east edge, and the south edge faces the bias block with no signals. The
+process is IHP SG13G2 and the core clock runs at 120 MHz.
+
+Every figure below names the run or report it comes from. Runs 024 (quarter
+layout) and 034 (top layout) are the layouts that runs 035 (flat timing and
+clock report), 040 and 041 (whole sign-off of each level) were made on. The
+port budgets are those of the one rebudget, made on the same layouts in run
+043.
+
+2 Hand-off package
+==================
+
+``make handoff`` gathers the package after ``make signoff``. It builds
+nothing, checks that every input is present and not empty, and fails with
+the name of each one that is not. The run names go on make's command line::
+
+    make handoff HANDOFF_RUN=<run> QUARTER_RUN=<run> CORRELATOR_RUN=<run>
+
+The package is written to ``build/handoff/`` (``HANDOFF_DIR``). The
+following table lists its content.
+
+=====================================  ==========================================
+File                                   Content
+=====================================  ==========================================
+``quarter/quarter.def``                final quarter layout, after its ECO
+``quarter/quarter.odb``                the same layout as a saved database
+``quarter/quarter.lef``                abstract
+``quarter/quarter_slow.lib``           timing view, 1.08 V, 125 C
+``quarter/quarter_typ.lib``            timing view, 1.20 V, 25 C
+``quarter/quarter_fast.lib``           timing view, 1.32 V, -40 C
+``quarter/quarter.v``                  final netlist
+``quarter/quarter_slow.spef``          parasitics, maximum RC (x 1.12)
+``quarter/quarter_typ.spef``           parasitics, nominal RC
+``quarter/quarter_fast.spef``          parasitics, minimum RC (x 0.88)
+``quarter/quarter_func.sdc``           functional constraints, as committed
+``quarter/quarter_shift.sdc``          scan shift constraints, as committed
+``quarter/quarter.sdc``                functional constraints, written out
+``correlator/correlator.gds``          top GDS with the four quarters merged
+``correlator/correlator.v``            final top netlist
+``correlator/correlator_func.sdc``     top functional constraints
+``correlator/correlator_shift.sdc``    top scan shift constraints
+``budget_record.rst``                  budget record
+``manifest.txt``                       list of the above
+=====================================  ==========================================
+
+Each timing view and SPEF of a corner comes from the same extraction, made
+from the final DEF with the resistance and capacitance of that corner. The
+saved database opens only in the layout tool that wrote it (named in
+``tools/``), and the DEF carries the same layout for any other tool.
+
+The manifest gives each file's size, SHA-256 and source, the commit the
+package was made at and whether tracked files had changes, and the runs
+given on the command line. ``flow/manifest.py`` writes it and fails if a
+listed file is missing or empty, or if the folder holds a file that is not
+listed. The budget record names the SHA-256 of the layouts it was made
+from, so the two can be compared.
+
+``make handoff-views`` copies the quarter's abstract, its three timing views
+and its written-out constraints (as ``handoff/quarter_func.sdc``) into the
+repository byte for byte, so that a rebuild can be compared with them.
+
+3 Placement
+===========
+
+3.1 Instances
+-------------
+
+The four instances sit in a row along the south edge of the top, each under
+its 30 matrix columns, at x = 3000q + 15 um (``flow/correlator/macros.tcl``).
+The following table gives the placement of run 034.
+
+===============  ========  ===============  =============  ===========  =================
+Instance         Columns   Origin x (um)    Origin y (um)  Orientation  ``quarter_index``
+===============  ========  ===============  =============  ===========  =================
+``u_quarter_0``  0-29      15.00            0.42           R0           0
+``u_quarter_1``  30-59     3,015.00         0.42           R0           1
+``u_quarter_2``  60-89     6,015.00         0.42           R0           2
+``u_quarter_3``  90-119    9,015.00         0.42           R0           3
+===============  ========  ===============  =============  ===========  =================
+
+The quarter outline is 2,970 x 468.72 um (specification, section 8.5), so
+each instance spans x = 3000q + 15 to 3000q + 2,985 um and y = 0.42 to
+469.14 um. The 0.42 um offset is one Metal3 track and keeps the quarters'
+rows on the top's track grid. The x origins are set directly and not
+snapped, because 15 um lies 0.12 um off the 0.48 um site grid. The top's
+Metal4 tracks are shifted by those 0.12 um so that they run straight into
+the quarters' hit pins. A placement at another x must move the tracks with
+it.
+
+The top's own SRAM (``u_l1_readout.u_strip_memory.u_macro``, 784.48 x
+191.34 um) sits R0 at (10,815.78, 869.40) um in run 034, 400 um in from the
+east edge and 43 um below the north edge, over ``u_quarter_3``.
+
+3.2 Keep-outs and channels
+--------------------------
+
+The following table gives the keep-outs of the top (``flow/correlator/place.tcl``
+and ``macros.tcl``).
+
+=========================================  =============================  ============
+Area                                       Extent (um)                    Rule
+=========================================  =============================  ============
+Strip of the quarters, channels and ends   x 0 to 12,000, y 0 to 469.14   no top cells
+Band over the quarters' north edges        y 469.14 to 509.14             50% density
+Band over each quarter's non-hit pins      x 3000q + 1,005 to 3000q +     50% density
+                                           1,995, y 509.14 to 629.14
+Halo of the top's SRAM                     40 on every side               no cells
+=========================================  =============================  ============
+
+The channels between neighbouring quarters are 30 um wide and the gaps at
+the two ends 15 um, which repeats the instances at the 3,000 um pitch of 30
+columns. They carry no cells, and the top routes across them. The half-density
+bands leave room for the 808 signal pins of each north edge, and the wider
+one covers the 264 pins that are not hits, where a single track of global
+route overflow remained in runs 016 to 028.
+
+The quarter's abstract blocks its own shapes on Metal1 to TopMetal1, merged,
+and not whole layers. The supply rails overhang the outline, so a whole
+blocked layer would reach past the pins and shut them in. An abstract made
+again for the integration must keep that.
+
+3.3 Orientation
+---------------
+
+Every quarter must stay R0. The hit groups lie under their matrix columns in
+order from west to east, so a mirror about the vertical axis reverses the
+column order, puts ``hit_west`` at the east end and the neighbour columns
+against the wrong neighbour. A mirror about the horizontal axis puts every
+pin on the south edge, which faces the bias block. The shifted Metal4 tracks
+of section 3.1 also fit the R0 pin positions only.
+
+4 Pins
+======
+
+4.1 Quarter
+-----------
+
+Every signal pin of the quarter is on its north edge (y = 468.72 um), as a
+0.20 x 0.80 um shape. The following table gives the pin groups in the
+quarter's own coordinates, the hits first and then the other groups from
+west to east, from the abstract of run 024's layout
+(``flow/quarter/pins.tcl``).
+
+=======================  ====  ======  ============================  =========
+Group                    Pins  Layer   x (um)                        Pitch (um)
+=======================  ====  ======  ============================  =========
+``hit_west``             32    Metal2  2.40 to 32.16                 0.96
+``hit``                  480   Metal4  27.84 to 2,942.40, in 30      0.96
+                                       groups of 16
+``hit_east``             32    Metal2  2,938.08 to 2,967.84          0.96
+``ring_in``              8     Metal4  1,010.88 to 1,047.36          2.88
+``ring_out``             8     Metal4  1,050.24 to 1,070.40          2.88
+``quarter_index``        2     Metal4  1,073.28 to 1,076.16          2.88
+``rst_n``                1     Metal4  1,079.04
+``ring_rst_n``           1     Metal4  1,081.92
+``scan_en``              1     Metal4  1,084.80
+``test_mode``            1     Metal4  1,087.68
+``scan_in``              9     Metal4  1,090.56 to 1,113.60          2.88
+``scan_out``             9     Metal4  1,116.48 to 1,159.20          2.88
+``l1_read_address``      9     Metal4  1,162.08 to 1,185.12          2.88
+``l1_read``              1     Metal4  1,188.00
+``l1_write_address``     9     Metal4  1,190.88 to 1,213.92          2.88
+``crossing_phase``       2     Metal4  1,216.80 to 1,219.68          2.88
+``strip``                72    Metal4  1,222.56 to 1,485.12          2.88
+``clk``                  1     Metal4  1,488.00
+``ring_clk``             1     Metal4  1,490.88
+``stub``                 96    Metal4  1,493.76 to 1,844.64          2.88
+``l1_valid``             1     Metal4  1,847.52
+``l1_data``              32    Metal4  1,850.40 to 1,958.88          2.88
+=======================  ====  ======  ============================  =========
+
+Hit ``hit[16c + r]`` (local column c, row r) is centred at x = 100c + 35 +
+(r - 7.5) x 0.96 um, rounded to the 0.48 um track, so every group of 16 lies
+under its column. The other pins take the 2.88 um slots in the gaps between
+hit groups nearest the middle of the edge, so a group can skip over a hit
+group and its pitch is 2.88 um only within a gap. In the top's coordinates
+a quarter pin lies at its local x plus 3000q + 15 um.
+
+4.2 Top
+-------
+
+The top's north edge carries the 1,920 hits on Metal4. Column c is centred
+at x = 100c + 50 um with the rows 0.96 um apart, which puts each top pin
+directly over the matching quarter pin. The 186 other pins are on the east
+edge on Metal3, 1.68 um apart from y = 630.00 to 940.80 um in run 034, in
+this order from the south: ``stub_lane``, ``l1_lane``, ``scan_out``,
+``ring_out``, ``scan_en``, ``test_mode``, ``rst_n``, ``clk`` (y = 798.00 um),
+``ring_clk``, ``ring_rst_n``, ``ring_in``, ``scan_in``, ``trigger``,
+``crossing_sync`` and ``strip_lane``. The port list and timing of each are
+in Stub correlator: interface, section 2.1.
+
+5 Clocks
+========
+
+5.1 Distribution
+----------------
+
+``clk`` and ``ring_clk`` enter at the top's east edge. The top runs each as a
+balanced trunk west along the band above the quarters to the four quarter
+pins (``clk`` at x = 3000q + 1,503.00 um, ``ring_clk`` at 3000q + 1,505.88
+um) and to its own registers in the east region. Each quarter builds its own
+tree from its pin. The two clocks are asynchronous to each other.
+
+5.2 Insertion delay and skew
+----------------------------
+
+The following table gives the mean clock arrival at the registers, in ns,
+from the clock report of run 035 (``make clock-report``). The quarter row
+is the quarter alone, counted from its own clock pin. The other rows count
+from the top's clock port.
+
+================  =========  =========  ==============  ==============
+Scope             clk slow   clk fast   ring_clk slow   ring_clk fast
+================  =========  =========  ==============  ==============
+quarter alone     1.339      0.575      0.581           0.241
+top registers     3.408      1.737      2.254           1.197
+``u_quarter_0``   3.355      1.679      2.432           1.304
+``u_quarter_1``   3.425      1.700      2.440           1.281
+``u_quarter_2``   3.453      1.754      2.321           1.211
+``u_quarter_3``   3.376      1.741      2.278           1.231
+================  =========  =========  ==============  ==============
+
+The top's trunk to a quarter pin is therefore about 2.0 ns at the slow corner
+and 1.1 ns at the fast one. The spread of the four placements' means is
+0.097 ns (slow) and 0.076 ns (fast) on ``clk``, and 0.161 ns (slow) and
+0.093 ns (fast) on ``ring_clk``, against the report's own limit of 0.150 ns
+(run 035).
+
+The next table gives the skew over the port registers, in ns, from the same
+report, against 0.5 ns on ``clk`` and 3 ns on ``ring_clk``.
+
+================  =========  =========  ==============  ==============
+Scope             clk slow   clk fast   ring_clk slow   ring_clk fast
+================  =========  =========  ==============  ==============
+quarter           0.136      0.073      0.013           0.015
+top               0.152      0.071      0.017           0.013
+================  =========  =========  ==============  ==============
+
+The quarter's own sign-off (run 040) reports a clock latency of 1.333 ns,
+a skew of 0.146 ns and a port skew of 0.072 ns. The top's sign-off (run 041)
+reports a port-register skew of 0.067 ns on ``clk`` and 0.014 ns on
+``ring_clk`` at the slow corner.
+
+5.3 Reference of the port budgets
+---------------------------------
+
+Every port budget of both levels counts from the mean clock arrival at that
+level's registers, not from the clock edge at the port. The trunk's
+insertion delay therefore moves the reference and not the budget, and the
+integrator aligns the receiving registers of the east lanes with the top's
+mean arrival (specification, section 8.4).
+
+The committed constraints express this with ``at_mean_arrival``, a procedure
+of the sign-off installation that they source from ``/opt/signoff/sdc.tcl``.
+``at_mean_arrival CLOCK`` returns the options ``-clock CLOCK -reference_pin
+PIN``, where PIN is the clock pin of the register whose arrival (midway
+between early and late) lies nearest the mean over the level's registers at
+every corner read. Macros and clock gates do not count. A delay set with
+these options counts from that register's clock arrival. With an ideal
+clock, before the tree exists, the procedure returns ``-clock CLOCK`` alone. A
+reader without the procedure can write the same constraint with
+``-reference_pin`` on any register near the mean.
+
+The written-out constraints (``quarter/quarter.sdc``) hold the same budgets
+without the reference pin, because they are written from the database with
+ideal clocks. Timed with the quarter's propagated tree, every delay in them
+then counts from the clock edge at the port, which moves each budget by the
+quarter's mean insertion delay (1.339 ns at slow and 0.575 ns at fast, run
+035). Input setup and output hold then look that much easier, and output
+setup and input hold that much harder. The budgets hold for the committed
+constraints.
+
+6 Port budgets
+==============
+
+6.1 Budgets
+-----------
+
+The quarter has one set of port budgets for all four placements. Each
+budget was set once from flat timing of the top with its four quarters
+(run 043, ``runs/rebudget.csv``). The maximum is the largest top share over
+the four placements plus a setup guard band, rounded up to 0.05 ns, and the
+minimum is the smallest hold share less a hold guard band, rounded down. The top share of an input
+is the data arrival at the quarter pin, and of an output the time that the
+top needs after the pin, both counted from the mean clock arrival at that
+quarter's registers. The following table gives the functional budgets, in
+ns, with the worst shares of run 043.
+
+========================================  ========  =========  ===========  =============  =============
+Ports                                     Clock     First      Budget       Largest setup  Smallest hold
+                                                    max / min  max / min    share          share
+========================================  ========  =========  ===========  =============  =============
+``hit``                                   clk       5.00/0.00  5.75/-0.15   5.550 (q3)     -0.022 (q2)
+``hit_west``, ``hit_east``                clk       5.00/0.00  5.70/-0.05   5.460 (q1)     0.040 (q2)
+``strip``                                 clk       5.50/0.00  7.15/0.00    6.933 (q0)     0.097 (q3)
+``crossing_phase``                        clk       5.50/0.00  6.15/0.05    5.940 (q0)     0.135 (q3)
+``l1_write_address``                      clk       5.50/0.00  6.15/0.00    5.931 (q0)     0.125 (q3)
+``l1_read``, ``l1_read_address``          clk       5.50/0.00  6.85/0.00    6.638 (q0)     0.106 (q3)
+``quarter_index``                         clk       5.50/0.00  5.50/0.00    no path        no path
+``stub`` (out)                            clk       5.50/0.00  6.00/0.05    5.768 (q0)     0.145 (q2)
+``l1_data``, ``l1_valid`` (out)           clk       5.50/0.00  6.70/0.00    6.465 (q0)     0.127 (q3)
+``ring_in``                               ring_clk  30.0/0.00  4.95/0.30    4.732 (q0)     0.386 (q3)
+``ring_out`` (out)                        ring_clk  30.0/0.00  10.65/0.80   10.449 (q0)    0.922 (q2)
+``scan_in[7:0]``                          clk       5.50/0.00  6.25/0.05    6.005 (q1)     0.148 (q3)
+``scan_out[7:0]`` (out)                   clk       5.50/0.00  5.50/0.00    latch          0.123 (q2)
+``scan_in[8]``                            ring_clk  30.0/0.00  51.40/0.30   51.163 (q0)    0.386 (q3)
+``scan_out[8]`` (out)                     ring_clk  30.0/0.00  30.00/0.00   latch          0.122 (q1)
+========================================  ========  =========  ===========  =============  =============
+
+Here q0 to q3 stand for ``u_quarter_0`` to ``u_quarter_3``. ``quarter_index``
+is tied to constants and has no path. The scan outputs end at the top's
+lockup latches, which borrow, so their setup share is not a fixed time and
+their maximum was kept. The shift mode has its own scan budgets (section 8)
+and the resets a bound from the pin (section 7).
+
+6.2 Guard bands
+---------------
+
+The guard bands are 0.20 ns for setup and 0.08 ns for hold, made of the
+parts in the following table (``flow/budget_record.py``).
+
+============  =====  =====  ==================================================
+Part          Setup  Hold   Source
+============  =====  =====  ==================================================
+extraction    0.03   0.01   flat timing against the top's sign-off, worst of
+                            its 20 correlation endpoints
+pin OCV       0.10   0.05   5% derate on the top's clock insertion to the
+                            quarter pins (2.0 ns slow, 1.0 ns fast), which the
+                            quarter's own timing does not see
+ECO shift     0.07   0.02   arrival moved at a pin by the routed top's ECO
+============  =====  =====  ==================================================
+
+6.3 Budget record
+-----------------
+
+``make flat-timing`` times the top with its four quarters flat, each level
+linked from the netlist of its final database and each level's SPEF read by
+instance path, in both modes, setup at the slow corner with maximum RC and
+hold at the fast and slow corners. It writes the budget record. The record
+names its sources with their SHA-256, gives the slack of each path group,
+the mean clock arrival of each level and placement, and for each quarter
+port group the budget and the worst flat slack through its pins in each
+placement. A positive slack in every placement means that the top meets the
+quarter's budget there. From the first run on the rebudgeted constraints it
+also gives the rebudget of section 6.1 and the top share of each group now
+against its budget. ``runs/rebudget.csv`` holds the rebudget itself: the
+first budgets, the top share of each group in each placement, the new
+budgets and their basis.
+
+The record in the repository is that of run 035, made before the rebudget
+on the first budgets. It shows no setup miss (the four ``clk`` endpoints at
+0.000 ns are exit lockup latches, which borrow) and +0.039 ns of hold at
+the fast corner.
+
+7 Resets and modes
+==================
+
+The following table gives the static and asynchronous inputs and how each
+level uses them.
+
+=================  ==================  =============================================
+Input              Enters              Use
+=================  ==================  =============================================
+``rst_n``          top east edge       core reset, active low, asynchronous
+``ring_rst_n``     top east edge       ring reset, active low, asynchronous
+``scan_en``        top east edge       0 in ``func``, 1 in ``shift``, static
+``test_mode``      top east edge       0 in ``func``, 1 in ``shift``, static
+``crossing_sync``  top east edge       high in the phase 0 cycle of every
+                                       crossing, 3.3 ns from the top's mean arrival
+=================  ==================  =============================================
+
+The top takes both resets to its own synchronizers and, unsynchronized, to
+the ``rst_n`` and ``ring_rst_n`` pins of every quarter. Each level
+synchronizes each reset itself. Assertion is asynchronous, and release takes
+effect after two edges of the reset's own clock (specification, section
+2.3). In ``test_mode`` the synchronizers are bypassed and the reset pins
+drive every register directly, so the reset nets are timed in both modes.
+
+The reset bounds run from the port and are split between the levels. The
+top's sign-off bounds the whole path from its port at 8.333 ns. The quarter
+bounds its part from its own pin at 4.70 ns for ``rst_n`` and 4.80 ns for
+``ring_rst_n``, which is 8.333 ns less the largest top share measured in
+run 043 (3.396 and 3.332 ns, both at ``u_quarter_0``) and the 0.20 ns setup
+guard band. The top's flow holds its trunks to the quarter pins within
+3.2 ns (``constraints/correlator_flow.sdc``), below the shares of run 043,
+so that the rebuilt top leaves margin under the quarter's bound.
+
+``scan_en`` and ``test_mode`` reach every quarter from the top's pins. Each
+mode's constraints hold them by case analysis, and they carry no budget.
+``crossing_sync`` ends at the top's phase register. The quarters receive the
+phase on ``crossing_phase`` instead, whose budget is in section 6.1.
+``quarter_index`` is strapped at the top to the instance number.
+
+8 Scan
+======
+
+Each level has eight chains on ``clk`` (``scan_in[7:0]``, ``scan_out[7:0]``)
+and one on ``ring_clk`` (bit 8). At the top, chain i runs from ``scan_in[i]``
+through the four quarters in series and then through the top's own
+flip-flops to ``scan_out[i]``, in the order of the following table.
+
+=====  ============================================  =======================
+Step   Element                                       Lockup latch after it
+=====  ============================================  =======================
+1      ``u_quarter_3``                               in the RTL
+2      ``u_quarter_2``                               in the RTL
+3      ``u_quarter_1``                               in the RTL
+4      ``u_quarter_0``                               added by the stitching
+                                                     (``scan_lockup_i_exit``)
+5      the top's own flip-flops, east region         none
+=====  ============================================  =======================
+
+The 27 latches between quarters are ``lockup_latch`` instances in the top's
+RTL (``g_scan_lockup``), so that the quarters' scan inputs connect as the RTL
+says. The nine exit latches are placed with the stitching, which orders each
+chain by location after placement. Every latch is ``sg13g2_dllrq_1``, open
+while its chain's clock is low, so that the next element's first flip-flop
+takes at each edge the bit of the edge before wherever the clock trees
+differ. In run 031 a quarter chain held 420 flip-flops on ``clk`` and 36 on
+``ring_clk``, and a top chain 2,152 or 2,153 on ``clk`` and 188 on
+``ring_clk``, quarters included.
+
+In ``shift`` both clocks run at 25 MHz (40 ns) with ``scan_en`` and
+``test_mode`` at 1. The following table gives the quarter's shift budgets,
+in ns, from the mean clock arrival (run 043).
+
+=================  =======  ===========  ==================================
+Ports              Dir      Max / min    Basis
+=================  =======  ===========  ==================================
+``scan_in[7:0]``   in       22.05/0.05   top share and guard band
+``scan_in[8]``     in       21.40/0.30   top share and guard band
+``scan_out[7:0]``  out      10.00/0.00   first budget kept, ends at a latch
+``scan_out[8]``    out      10.00/0.00   first budget kept, ends at a latch
+=================  =======  ===========  ==================================
+
+The scan inputs of ``u_quarter_0`` to ``u_quarter_2`` come through a lockup
+latch that opens in the low half of the period, so their top share is over
+half the period (21.838 ns at most in run 043), against 12.183 ns at
+``u_quarter_3``, which the top's scan input port feeds directly.
+
+The top's own shift constraints give its scan ports 10 ns. The quarter's
+sign-off reports +1.976 ns of shift setup at the slow corner (run 040). The
+top's sign-off reports +1.235 ns at slow and +0.056 ns of hold at fast in shift mode
+(run 041). The scan shift simulation passed all nine chains of both levels
+on the netlists of runs 024 and 034 (run 035).
+
+9 Power
+=======
+
+9.1 Grids
+---------
+
+The following table gives the supply structure of each level
+(``flow/quarter/pdn.tcl``, ``flow/correlator/pdn.tcl``).
+
+=========  =================================  =====================================
+Level      Supply pins                        Grid
+=========  =================================  =====================================
+quarter    ``VDD``, ``VSS`` on vertical       Metal1 rails, TopMetal1 straps 2.2 um
+           TopMetal1 straps over the full     wide at 100.8 um per net, Metal5
+           height                             straps across the SRAMs' Metal4 pins
+top        ``VDD``, ``VSS`` on horizontal     Metal1 rails, TopMetal1 straps 2.2 um
+           TopMetal2 straps over the full     wide at 50.4 um per net, TopMetal2
+           width                              straps 3.0 um wide at 50 um per net
+=========  =================================  =====================================
+
+In the quarter's abstract of run 024 the TopMetal1 straps are 29 of ``VDD``
+and 30 of ``VSS``, ``VSS`` first at x = 12.6 um and ``VDD`` at 63.0 um, each
+net repeating every 100.8 um. The top's TopMetal2 straps run the whole
+12,000 um, ``VSS`` at y = 25 + 50k um and ``VDD`` at y = 50k um (run 034).
+Over each quarter the straps at y = 25 to 450 um cross its TopMetal1 straps,
+and a TopVia2 joins them wherever both are of the same net, nine times on
+every full-height quarter strap. The top's own TopMetal1 straps also run
+over the quarters, between the quarters' straps, and join only the TopMetal2
+straps there. Their pitch of 25.2 um between nets and the quarters' 50.4 um,
+with the 15 um offset of each instance, leave at least 4.4 um between a top
+strap and a quarter strap in every placement (run 034).
+
+9.2 Static drop
+---------------
+
+The specification's limit of 3% static drop per rail is split between the
+levels, because their drops add. The quarter has 2% and the top's grid
+1%. The following table gives the
+sign-off figures.
+
+=========  ======  ==================  ===========  ===========================
+Level      Limit   Worst drop          Power        Run
+=========  ======  ==================  ===========  ===========================
+quarter    2%      0.066% (0.79 mV)    17.3 mW      040, sign-off ``ir``
+top        1%      0.072% (0.86 mV),   85.8 mW,     041, sign-off ``ir``
+                   on ``VSS``          quarters
+                                       included
+=========  ======  ==================  ===========  ===========================
+
+Power is that of the testbench's workload. The top's figure is at the
+typical corner.
+
+10 Antennas at the boundary
+===========================
+
+A net that crosses the quarter boundary is checked in two parts. The
+quarter's own check sees only its side, and the top's router sees the
+quarter through its abstract. The top therefore places an antenna diode
+(``sg13g2_antennanp``) on every net that crosses into a quarter
+(``flow/correlator/boundary_diodes.tcl``), before global route:
+
+- Beside every quarter input pin, 2 um outside the quarter's nearest edge in
+  the top's rows.
+- Beside every top-level gate input that a quarter output drives.
+
+Clock and supply nets get none. The top of run 028 held 3,165 such diodes.
+The quarter's abstract of run 024 carries the antenna gate area of its 662
+input pins and the diffusion area of its 146 outputs. The top's whole
+sign-off (run 041) passed its antenna check. The kit's antenna deck made
+stricter for diodes that only a higher metal joins has not been run on the
+top's GDS.
+
+11 Open items
+=============
+
+The design is not yet closed as the specification asks. The following are
+open, or were not run:
+
+- The rebudgeted constraints of section 6.1 are committed, and both levels
+  are being built again on them. The layouts, sign-off runs, clock report and
+  flat timing cited above are those of runs 024 to 041, made on the first
+  budgets, and the budget record in the repository is that of run 035.
+- The clock report fails its own limit of 0.150 ns on the spread of the four
+  placements' mean ``ring_clk`` arrival at the slow corner (0.161 ns, run
+  035). Port-register skew passes everywhere.
+- The top's global route may leave one edge one track over its adjusted
+  capacity above ``u_quarter_2``'s pin cluster (runs 026 to 028), and
+  detailed routing is allowed to start past it. Detailed routing of runs 028
+  and 033 ended with no violation.
+- The top's sign-off leaves out the kit's extra rule decks. ``make
+  min-area`` checks their rules M3.d and M4.d over the top's GDS with the
+  quarter's own GDS in place, and the quarter's own sign-off runs all of
+  them.
+- The stricter antenna deck of section 10 has not been run on the top.
+- Four mutants survive the testbench. Three are equivalent at the ports, and
+  one differs only in results that the specification leaves free (section
+  6.5).
+- The written-out constraints carry no reference pin (section 5.3).
+- The package of section 2 has not yet been made from a layout signed off on
+  the rebudgeted constraints.
