@@ -131,7 +131,11 @@ proc best_size {inst end_pin} {
 set resized [dict create]
 foreach path_end [setup_ends $target_ns] {
     set endpoint [end_name $path_end]
-    set end_pin  [get_pins $endpoint]
+    if {[[$path_end pin] is_top_level_port]} {
+        set end_pin [get_ports $endpoint]
+    } else {
+        set end_pin [get_pins $endpoint]
+    }
 
     for {set step 0} {$step < 6} {incr step} {
         if {[get_property $end_pin slack_max] >= $target_ns} break
@@ -204,11 +208,32 @@ dict for {name cell} $chosen_cells {
     replace_cell [get_cells $name] [get_lib_cells */$cell]
 }
 
-# Only the resized cells may move
+# The resized cells and the placed cells within 20 um of them may move, so
+# that a larger cell beside fixed port registers finds room; every cell that
+# moved has its nets routed again
+set reach [expr {20 * [$block getDefUnits]}]
+set windows {}
+dict for {name cell} $chosen_cells {
+    set box [[$block findInst $name] getBBox]
+    lappend windows [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+}
 set locked {}
+set before [dict create]
 foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    dict set before [$inst getName] [$inst getLocation]
     if {[dict exists $chosen_cells [$inst getName]]} continue
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+    set box [$inst getBBox]
+    set near 0
+    foreach window $windows {
+        lassign $window x0 y0 x1 y1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+            set near 1
+            break
+        }
+    }
+    if {!$near} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -219,8 +244,14 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+set moved [dict keys $chosen_cells]
+dict for {name location} $before {
+    if {[[$block findInst $name] getLocation] ne $location && $name ni $moved} {
+        lappend moved $name
+    }
+}
 set touched 0
-dict for {name cell} $chosen_cells {
+foreach name $moved {
     foreach iterm [[$block findInst $name] getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial]} continue
@@ -231,7 +262,7 @@ dict for {name cell} $chosen_cells {
         }
     }
 }
-note "nets rerouted: $touched"
+note "cells moved: [llength $moved], nets rerouted: $touched"
 
 global_route -end_incremental -congestion_report_file $result_dir/eco_congestion.rpt
 

@@ -19,13 +19,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
-# Each strap's via stacks down to the rails take horizontal tracks on Metal2 to
-# Metal5 in its gcell column. Over the port registers under the pin cluster
-# those columns were the only edges over capacity (runs 045 and 046), so VDD
-# and VSS straps alternate every 100.8 um, which the static drop allows (0.066%
-# of VDD with 50.4 um in run 040).
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.20 -pitch 201.6 -offset 12.6
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Each strap's via stacks down to the rails take tracks in its gcell column,
+# and where a column met a hit group, whose 16 pins stand 0.96 um apart over
+# 32 fixed registers, one edge stayed a track over capacity (runs 045 to 054,
+# the strap at x = 1,323 um beside hit[208]). The straps follow the 100 um
+# column pitch of the hit groups instead and stand midway between them, VDD
+# and VSS in turn; the static drop was 0.066% of VDD with straps every 50.4 um
+# (run 040).
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.20 -pitch 200.0 -offset 85.0
+# Each stack's Via1 to Via4 arrays are two cuts wide, not the strap's five, so
+# that a stack takes two vertical tracks of Metal2 and Metal4, not five, and a
+# shorter piece of each rail's track on Metal3 and Metal5
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 
 # ----------------------------------------------------------------------
 # SRAMs: Metal5 straps across their Metal4 supply pins

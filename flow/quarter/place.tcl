@@ -11,17 +11,6 @@ set band [expr {round(12.0 * $dbu)}]
 set blockage [odb::dbBlockage_create $block [$die xMin] [expr {[$die yMax] - $band}] [$die xMax] [$die yMax]]
 $blockage setMaxDensity 50.0
 
-# Above the two SRAMs the logic has the rest of the height under the pins, and
-# there the gcell columns of the supply straps ran one track over capacity
-# (runs 045 to 047). The logic over each SRAM is kept at most 65% dense, so
-# that the placer moves the rest to the quarter's ends.
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    set above [odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] [expr {[$die yMax] - $band}]]
-    $above setMaxDensity 65.0
-}
-
 proc is_flop {inst} {
     regexp {^sg13g2_s?df} [[$inst getMaster] getName]
 }
@@ -59,7 +48,7 @@ proc capture_register {net} {
     return NULL
 }
 
-# The register that drives a net, through buffers and inverters
+# The register that drives a net, through buffers
 proc driving_register {net} {
     for {set depth 0} {$net ne "NULL" && $depth < 4} {incr depth} {
         set driver NULL
@@ -74,7 +63,7 @@ proc driving_register {net} {
         if {[is_flop $driver]} {
             return $driver
         }
-        if {[repeater_output $driver] eq "NULL"} {
+        if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
             return NULL
         }
         set net [[$driver findITerm A] getNet]
@@ -196,11 +185,11 @@ puts "Hit registers: [llength $groups] fixed under their pins in $hit_rows rows,
 # ----------------------------------------------------------------------
 # Port registers drift toward the logic they feed, and the top pays for every um on
 # its 12 mm broadcast. Each is fixed under its pin below the hit rows, and so are
-# both stages of each reset synchronizer. The 72 strip registers each drive a
-# trunk across the whole quarter; dealt over 12 rows, their trunks leave the pin
-# cluster over 45 um of height, where 6 rows left two gcell edges beside it one
-# track over.
-set port_rows 12
+# both stages of each reset synchronizer. The output registers that reset to 1
+# stay with their logic: fixed under the pins as well (run 045), they crowded
+# the pin cluster past the router's capacity, and the stub and L1 outputs meet
+# their budgets from where the placer puts them.
+set port_rows 6
 set groups {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -225,6 +214,7 @@ foreach bterm [$block getBTerms] {
 }
 place_in_rows $groups [lrange $rows $hit_rows [expr {$hit_rows + $port_rows - 1}]]
 puts "Port registers: [llength $groups] fixed under their pins in $port_rows rows"
+
 
 # ----------------------------------------------------------------------
 # Reset nets held during global placement

@@ -22,6 +22,7 @@ export TIMING_SDC             = constraints/quarter_flow.sdc
 # ----------------------------------------------------------------------
 # Routing and fill
 # ----------------------------------------------------------------------
+export POST_GLOBAL_ROUTE_TCL = flow/quarter/post_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # Decap cells break rule M1.b, so only plain fill cells are placed
