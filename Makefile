@@ -33,9 +33,10 @@ CR = $(C)/results/ihp-sg13g2/correlator/base
 # earlier stages, so that a change there restarts the flow only from the stage it touches
 LATE_FLOW       = tools/routing.mk tools/parasitics.tcl flow/post_cts.tcl flow/port_buffers.tcl flow/stage_report.tcl
 LATE_RC         = tools/parasitics.tcl
-QUARTER_FLOW    = flow/quarter/config.mk $(filter-out flow/quarter/abstract.tcl flow/quarter/handoff.tcl flow/quarter/global_route.tcl flow/quarter/eco.tcl,$(wildcard flow/quarter/*.tcl)) \
+QUARTER_FLOW    = flow/quarter/config.mk $(filter-out flow/quarter/abstract.tcl flow/quarter/handoff.tcl flow/quarter/global_route.tcl flow/quarter/post_global_route.tcl flow/quarter/eco.tcl,$(wildcard flow/quarter/*.tcl)) \
                   constraints/quarter_func.sdc constraints/quarter_flow.sdc
 CORRELATOR_LATE_TCL = flow/correlator/global_route.tcl flow/correlator/pre_global_route.tcl flow/correlator/boundary_diodes.tcl \
+                      flow/correlator/post_global_route.tcl \
                       flow/correlator/parasitics.tcl flow/correlator/net_names.tcl
 CORRELATOR_FLOW = flow/correlator/config.mk $(filter-out $(CORRELATOR_LATE_TCL) flow/correlator/eco.tcl,$(wildcard flow/correlator/*.tcl)) \
                   constraints/correlator_func.sdc \
@@ -125,7 +126,7 @@ $(Q)/place.def: $(Q)/stamps/place
 	$(call flow_steps,flow/quarter/config.mk,do-place do-3_6_place_repair_timing)
 	$(call to_def,$(QR)/3_6_place_repair_timing.odb,$@)
 	$(call layout_script,flow/report.tcl,$(Q)/reports/place_dp_slow.log,CORNER=slow $(QUARTER_REPORT_VARS) ODB=$(QR)/3_5_place_dp.odb STAGE=place_dp)
-	$(call layout_script,flow/report.tcl,$(Q)/reports/place_slow.log,CORNER=slow ROUTE_SETTINGS="$(QUARTER_ROUTE)" $(QUARTER_REPORT_VARS))
+	$(call layout_script,flow/report.tcl,$(Q)/reports/place_slow.log,CORNER=slow ROUTE_SETTINGS="flow/quarter/route_layers.tcl flow/quarter/global_route.tcl" $(QUARTER_REPORT_VARS))
 	grep -A9 "Final congestion report" $(Q)/reports/place_slow.log >> $(Q)/reports/place_slow.txt
 	grep -E "GRT-9010|GRT-9011" $(Q)/reports/place_slow.log >> $(Q)/reports/place_slow.txt || true
 	$(call layout_script,flow/report.tcl,$(Q)/reports/place_fast.log,CORNER=fast $(QUARTER_REPORT_VARS))
@@ -139,7 +140,7 @@ place-quarter: $(Q)/place.def
 floorplan-check-quarter: $(Q)/place.def
 	$(call floorplan_check,quarter,$(QUARTER_LEFS),$<,$(Q)/reports/place_floorplan.log,--chains)
 
-QUARTER_ROUTE       = flow/quarter/route_layers.tcl flow/quarter/global_route.tcl
+QUARTER_ROUTE       = flow/quarter/route_layers.tcl flow/quarter/global_route.tcl flow/quarter/post_global_route.tcl
 QUARTER_REPORT_VARS = ODB=$(QR)/3_6_place_repair_timing.odb SDC=constraints/quarter_func.sdc LEVEL=quarter \
                       PLACE_LOG=$(Q)/logs/ihp-sg13g2/quarter/base/3_3_place_gp.log \
                       STAGE=place REPORT_DIR=$(Q)/reports

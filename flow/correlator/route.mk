@@ -27,6 +27,7 @@ export TIMING_SDC             = constraints/correlator_flow.sdc
 # ----------------------------------------------------------------------
 # Routing and fill
 # ----------------------------------------------------------------------
+export POST_GLOBAL_ROUTE_TCL = flow/correlator/post_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # Decap cells break rule M1.b, so only plain fill cells are placed
