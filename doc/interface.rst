@@ -81,10 +81,33 @@ idle word 0x0000. While ``ring_rst_n`` is low, ``ring_out`` carries 0x00.
 3 Quarter ports
 ===============
 
-Every quarter port except the hits is registered at the pin. The top's port
-budget for the quarter is one set for all four placements: 5.5 ns of the
-8.333 ns period for the top's part of the broadcast, stub and L1 paths and
-5.0 ns on the hits.
+Every quarter port except the hits is registered at the pin. The quarter's
+port budgets are one set for all four placements, counted from the mean
+clock arrival at the quarter's registers. The first set gave the top 5.5 ns
+of the 8.333 ns period for the broadcast, stub and L1 paths and 5.0 ns on
+the hits. The one rebudget against flat timing of the first layouts set each
+group from the worst placement's top share, with a guard band of 0.20 ns for
+setup and 0.08 ns for hold, as the following table gives (input or output
+delay, in ns).
+
+=====================================  =======  =======
+Ports                                  Maximum  Minimum
+=====================================  =======  =======
+``hit``                                5.75     -0.15
+``hit_west``, ``hit_east``             5.70     -0.05
+``strip``                              7.15     0.00
+``crossing_phase``                     6.15     0.05
+``l1_write_address``                   6.15     0.00
+``l1_read``, ``l1_read_address``       6.85     0.00
+``stub``                               6.00     0.05
+``l1_data``, ``l1_valid``              6.70     0.00
+``ring_in``                            4.95     0.30
+``ring_out``                           10.65    0.80
+=====================================  =======  =======
+
+The resets are bounded from the pin: 4.70 ns from ``rst_n`` and 4.80 ns from
+``ring_rst_n`` to every register they reach, of the 8.333 ns from the top's
+port.
 
 ===========================  ======  =========  ========================================
 Port                         Dir     Bits       Function
@@ -204,8 +227,8 @@ Core reset during a ring access         status 0x02; the reset clears every
                                         written value
 Core reset that starts after the ring   status 0x01 with the data loaded before
 side has synchronized the reply and     the reset, or 0x02; never another value
-before the ``ring_clk`` edge that takes
-it
+lasts past the ``ring_clk`` edge that
+takes it
 Ring reset during a ring access         packet dropped without a reply; a write
                                         the core side had started completes
                                         whole, others never happen; read back
