@@ -505,3 +505,4 @@ include signoff.mk
 include tools/reset_x.mk
 include tools/scan_shift.mk
 include tools/flat.mk
+include antenna.mk
