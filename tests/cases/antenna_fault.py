@@ -4,9 +4,7 @@
 # ----------------------------------------------------------------------
 # Writes the GDS that antenna-strict-fault checks. One 0.5 um2 gate drives
 # 60 um2 each of Metal1, Metal2 and Metal3, and its only diode (1 um2) joins
-# the net through a Metal4 bridge. The kit's deck counts the diode at every
-# layer and passes. A deck that counts it only from Metal4 up must mark the
-# gate at Metal2 (ratio 240) and Metal3 (ratio 360).
+# the net through a Metal4 bridge.
 # ----------------------------------------------------------------------
 
 import sys
@@ -37,21 +35,28 @@ if len(sys.argv) != 2:
 layout = db.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("antenna_fault")
+gate_cell = layout.create_cell("gate_cell")
 
 
-def box(layer, x1, y1, x2, y2):
+def box(layer, x1, y1, x2, y2, cell=top):
     index = layout.layer(*layer)
-    top.shapes(index).insert(db.DBox(x1, y1, x2, y2))
+    cell.shapes(index).insert(db.DBox(x1, y1, x2, y2))
 
 
-def square(layer, x, y, side):
-    box(layer, x - side / 2, y - side / 2, x + side / 2, y + side / 2)
+def square(layer, x, y, side, cell=top):
+    box(layer, x - side / 2, y - side / 2, x + side / 2, y + side / 2, cell)
 
 
 # Transistor, gate 0.5 x 1.0 um
-box(ACTIV, 0.0, 0.0, 2.0, 1.0)
-box(GATPOLY, 0.75, -0.5, 1.25, 3.0)
-square(CONT, 1.0, 2.5, CONT_SIDE)
+# It sits in a cell placed twice, and only the first placement is wired, so
+# that the deck must tell the placements of one gate apart, as it must for
+# the four quarters.
+box(ACTIV, 0.0, 0.0, 2.0, 1.0, gate_cell)
+box(GATPOLY, 0.75, -0.5, 1.25, 3.0, gate_cell)
+square(CONT, 1.0, 2.5, CONT_SIDE, gate_cell)
+square(METAL1, 1.0, 2.5, WIRE_WIDTH, gate_cell)
+for y in (0.0, -20.0):
+    top.insert(db.DCellInstArray(gate_cell.cell_index(), db.DTrans(0.0, y)))
 
 # Gate net on Metal1 to Metal3
 end = 0.75 + WIRE_LENGTH
