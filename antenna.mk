@@ -13,9 +13,6 @@ ANTENNA_KIT      = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 ANTENNA_DECK     = $(ANTENNA_DIR)/antenna_strict.drc
 ANTENNA_KLAYOUT  = klayout -b -rd threads=$(ANTENNA_THREADS) -rd run_mode=deep
 
-# Paths go to KLayout whole, because it takes a relative report path from
-# the deck's folder and still exits 0 when it cannot write there
-
 # The kit's deck looks for its rule values beside itself, which the
 # generated deck in the build folder is not
 ANTENNA_VALUES = -rd drc_json_default=$(ANTENNA_KIT)/tech/drc/rule_decks/sg13g2_tech_default.json \
@@ -25,8 +22,10 @@ ANTENNA_VALUES = -rd drc_json_default=$(ANTENNA_KIT)/tech/drc/rule_decks/sg13g2_
 # Top GDS
 # ----------------------------------------------------------------------
 # A diode counts for a layer only where that layer or one below joins it to
-# the gate. The quarters' diffusion is in the merged GDS, so the check also
-# sees the boundary diodes that the top's own abstract check cannot judge.
+# the gate. The merged GDS holds the quarters' gates, which the top's
+# sign-off does not see through the quarters' abstract.
+# Paths go to KLayout whole, because it takes a relative report path from
+# the deck's folder and still exits 0 when it cannot write there.
 antenna-strict: $(ANTENNA_GDS)
 	@mkdir -p $(ANTENNA_DIR)
 	@rm -f $(ANTENNA_DIR)/antenna_strict.lyrdb $(ANTENNA_DIR)/summary.txt
