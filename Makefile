@@ -512,3 +512,4 @@ include tools/reset_x.mk
 include tools/scan_shift.mk
 include tools/flat.mk
 include handoff.mk
+include antenna.mk
