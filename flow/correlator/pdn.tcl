@@ -27,10 +27,11 @@ add_pdn_stripe -grid top -layer Metal1    -width 0.44 -followpins
 # allows (0.072% of VDD in run 041).
 add_pdn_stripe -grid top -layer TopMetal1 -width 2.20 -pitch 100.8 -offset 12.6
 add_pdn_stripe -grid top -layer TopMetal2 -width 3.00 -pitch 50.0 -offset 25.0
-# Each stack's Via1 to Via4 arrays are two cuts wide, not the strap's five, so
-# that a stack takes two vertical tracks of Metal2 and Metal4, not five, and a
-# shorter piece of each rail's track on Metal3 and Metal5
-add_pdn_connect -grid top -layers {Metal1 TopMetal1} -max_columns 2
+# Each stack's arrays are one cut wide, not the strap's five, so that a stack
+# takes one vertical track of Metal2 and Metal4; with two cuts one edge beside
+# a strap in the shared logic stayed a track over capacity (run 059). The
+# rails carry little current each, and the top's drop was 0.072% (run 041).
+add_pdn_connect -grid top -layers {Metal1 TopMetal1} -max_columns 1
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
 # ----------------------------------------------------------------------
