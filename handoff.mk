@@ -7,7 +7,7 @@ HANDOFF_RUN    ?= unnamed
 QUARTER_RUN    ?= unnamed
 CORRELATOR_RUN ?= unnamed
 
-.PHONY: handoff handoff-views
+.PHONY: handoff handoff-views views-plain
 
 # ----------------------------------------------------------------------
 # Package contents, each as PACKAGE_PATH=SOURCE
@@ -64,19 +64,28 @@ handoff:
 # ----------------------------------------------------------------------
 # Text views of the quarter for the repository
 # ----------------------------------------------------------------------
-# Copied byte for byte, so that a rebuild can be compared with them. The
-# constraints are the written-out set, which sources no other file.
-HANDOFF_VIEWS = \
-  handoff/quarter.lef=$(QV)/quarter.lef \
-  handoff/quarter_slow.lib=$(QV)/quarter_slow.lib \
-  handoff/quarter_typ.lib=$(QV)/quarter_typ.lib \
-  handoff/quarter_fast.lib=$(QV)/quarter_fast.lib \
-  handoff/quarter_func.sdc=$(QV)/quarter.sdc
+# The repository keeps the views without the generator's banner line, and
+# the sign-off's rebuilt check holds them to the plain copies of the views
+# just built. The constraints are the written-out set, which sources no
+# other file.
+QV_PLAIN          = $(Q)/views_plain
+HANDOFF_VIEW_NAMES = quarter.lef quarter_slow.lib quarter_typ.lib quarter_fast.lib quarter.sdc
+HANDOFF_PLAIN      = $(addprefix $(QV_PLAIN)/,$(HANDOFF_VIEW_NAMES))
 
-handoff-views:
-	$(call require,$(HANDOFF_VIEWS))
+$(QV_PLAIN)/%: $(QV)/%
+	@mkdir -p $(@D)
+	sed '1{/generated-by: /d}' $< > $@
+
+$(QV_PLAIN)/quarter.sdc: $(QV)/quarter.v
+
+# The built views stay, and are not taken for steps between targets
+.SECONDARY: $(addprefix $(QV)/,$(HANDOFF_VIEW_NAMES))
+
+views-plain: $(HANDOFF_PLAIN)
+
+handoff-views: $(HANDOFF_PLAIN)
 	@mkdir -p handoff
-	@for entry in $(HANDOFF_VIEWS); do \
-	  cp "$${entry#*=}" "$${entry%%=*}" || exit 1; \
-	  echo "copied $${entry#*=} -> $${entry%%=*}"; \
+	@for name in $(HANDOFF_VIEW_NAMES); do \
+	  cp $(QV_PLAIN)/$$name handoff/$$name || exit 1; \
+	  echo "copied $(QV_PLAIN)/$$name -> handoff/$$name"; \
 	done

@@ -25,7 +25,7 @@ signoff: signoff-layouts
 	@! grep -q " FAIL$$" $(SIGNOFF_SUMMARY)
 
 # Each level to its ECO layout and GDS, the quarter's views between them
-signoff-layouts: $(Q)/eco.def $(QUARTER_VIEWS) $(QV)/quarter.v $(C)/eco.def
+signoff-layouts: $(Q)/eco.def $(QUARTER_VIEWS) $(QV)/quarter.v views-plain $(C)/eco.def
 
 # An open item on the pending list still leaves the exit status at 0, and the
 # verdict line says so

@@ -28,8 +28,8 @@ The sizing parameter is ``CENTROID_SLOTS`` (written S below), a parameter of
 ``quarter`` with an accepted range of 6 to 12, held once in the package
 ``correlator_pkg``. The top never overrides it. The stub capacity of a
 quarter is S, and the L1 list and frame lengths follow from S as given in
-sections 4.8 and 5.5. S is 6, the value that came nearest to the planned
-18,500 cells at the first synthesis (section 9.3).
+sections 4.8 and 5.5. S is 6, the lowest accepted value, which came nearest
+to the 18,500 cells first planned for a quarter (section 9.3).
 
 The following table gives the main figures at S = 6.
 
@@ -712,3 +712,9 @@ S     Cells   Registers  Cell area (um2), no SRAM
 
 About 13,500 of the cells do not depend on S: the hit capture, mask and
 configuration registers, the row clustering and the z merge.
+
+The first plan gave 18,500 cells a quarter and 13,000 at the top. The
+design's own counts replace them: at S = 6 the quarter synthesizes to 22,383
+cells and the top to 11,397 (sign-off ``size``, runs 040 and 041). S = 6 is
+the lowest accepted slot count, and no function is cut or padded to meet a
+planned figure. The table above is kept as it was measured.

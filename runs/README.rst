@@ -63,6 +63,24 @@ Run    Level       S       Stage      WNS ns  TNS ns  Hold    Overflow  DRC  Cel
 039    correlator  6       sign-off   0.000   0       +0.056  -         0    23,288     0.463  no extra decks; levels fails (007)
 040    quarter     6       sign-off   +0.498  0       +0.042  -         0    28,991     0.541  run 026 again, SIGNOFF PASS (28 checks)
 041    correlator  6       sign-off   0.000   0       +0.056  -         0    23,288     0.463  whole run, SIGNOFF PASS (30 checks)    
+042    flat        6       flat       -0.000  0       +0.048  -         -    -          -      maximum RC, shift mode: reset -3.968   
+043    flat        6       flat       -0.000  0       +0.048  -         -    -          -      resets from the port; rebudget written 
+044    quarter     6       grt        -0.135  -0.324  -       0         -    29,389     0.551  new budgets; strip registers far off   
+045    quarter     6       grt        -0.097  -0.097  -       2         -    29,440     0.551  inputs through inverters               
+046    quarter     6       grt        -0.060  -       -       1         -    -          -      12 port rows                           
+047    quarter     6       grt        +0.130  0       -       1         -    -          -      straps every 100.8 um                  
+048    quarter     6       grt        -       -       -       37% over  -    -          0.552  SRAM band 65% dense, dropped           
+049    quarter     6       grt        +0.032  0       -       1         -    -          -      Metal3 reserve 0.05, dropped           
+050    quarter     6       grt        +0.119  0       -       1         -    -          -      Metal2 reserve 0.4, dropped            
+051    quarter     6       grt        -0.034  -       -       1         -    -          -      two-cut via stacks                     
+052    quarter     6       eco        -1.016  -       -       0         0    -          -      Metal5 reserve 0, dropped              
+053    quarter     6       grt        -0.003  -       -       1         -    -          -      outputs back to the placer             
+054    quarter     6       grt        +0.021  0       -       1         -    -          -      full route after repair                
+055    quarter     6       final      +0.171  0       +0.012  0         0    29,107     0.550  straps between hit groups; shift -2.207
+056    quarter     6       grt        +0.004  0       -       1         -    -          -      reset tree bound 4.0 ns                
+057    quarter     6       eco        +0.043  0       +0.019  0         0    29,350     0.545  Metal2 reserve 0.4; shift +0.614       
+059    correlator  6       grt        -0.000  0       +0.102  1         -    -          -      ring_clk balance, two-cut stacks       
+060    correlator  6       eco        -0.000  0       +0.075  0         0    22,980     0.463  one-cut stacks; clock spread 0.085     
 =====  ==========  ======  =========  ======  ======  ======  ========  ===  =========  =====  ========================================
 
 Cells of a placed run count every instance but fill and taps. Run 002 had

@@ -168,3 +168,24 @@ input_ns = [0.05, 6.25]
 name      = "scan_out*"
 modes     = ["func"]
 output_ns = [0.0, 5.5]
+
+# Hand-off views kept in the repository, held to the views just built
+[[rebuilt]]
+built     = "build/quarter/views_plain/quarter.lef"
+committed = "handoff/quarter.lef"
+
+[[rebuilt]]
+built     = "build/quarter/views_plain/quarter_slow.lib"
+committed = "handoff/quarter_slow.lib"
+
+[[rebuilt]]
+built     = "build/quarter/views_plain/quarter_typ.lib"
+committed = "handoff/quarter_typ.lib"
+
+[[rebuilt]]
+built     = "build/quarter/views_plain/quarter_fast.lib"
+committed = "handoff/quarter_fast.lib"
+
+[[rebuilt]]
+built     = "build/quarter/views_plain/quarter.sdc"
+committed = "handoff/quarter.sdc"
