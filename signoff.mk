@@ -39,20 +39,17 @@ signoff-correlator:
 # Minimum metal area of the top with the quarter's own GDS in place
 # ----------------------------------------------------------------------
 # The rules M3.d and M4.d, which the top's sign-off leaves out with the
-# extra rule decks. The probes are the ten places that those decks marked on
-# pieces of the quarters' edges (run 037); the check prints the area of the
-# merged polygon at each.
+# extra rule decks, over every merged polygon of the top with the quarters'
+# GDS in place. Run 037's markers stood on pieces of the quarters' edges; its
+# layout is gone, and so are the probes that printed those places.
 MIN_AREA_DIR    = build/min_area
 MIN_AREA_PYTHON ?= $(or $(PYTHON_EXE),python3)
 MIN_AREA_ARGS   = --gds $(C)/eco.gds --top correlator --macro quarter=$(Q)/eco.gds \
                   --rule M3.d:30/0:0.144 --rule M4.d:50/0:0.144
-MIN_AREA_PROBES = $(foreach x,1512.6 4512.6 7512.6 10512.6,--probe M4.d:$(x),465.665) \
-                  --probe M4.d:4282.68,465.245 \
-                  $(foreach y,396.48 406.14 410.76 414.54 436.8,--probe M3.d:3015.48,$(y))
 
 min-area: $(C)/eco.gds $(Q)/eco.gds
 	@mkdir -p $(MIN_AREA_DIR)
-	$(MIN_AREA_PYTHON) flow/min_area.py $(MIN_AREA_ARGS) $(MIN_AREA_PROBES) \
+	$(MIN_AREA_PYTHON) flow/min_area.py $(MIN_AREA_ARGS) \
 	  > $(MIN_AREA_DIR)/check.log 2>&1 && status=0 || status=$$?; \
 	grep "^MIN AREA" $(MIN_AREA_DIR)/check.log; \
 	test $$status -eq 0 && grep -q "^MIN AREA CHECK PASS" $(MIN_AREA_DIR)/check.log
