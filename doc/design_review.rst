@@ -174,10 +174,10 @@ C3     medium    The top's global-route gate let     Straps' via stacks two cuts
                  the top, beside ``hit[208]`` in     once more in full.
                  the quarter.
 C4     low       The stricter antenna check, which   Run once on the final top       ``make antenna-strict``,
-                 counts a diode only where a metal   GDS (section 5 of the closure   ``make
-                 at or below the checked layer       record).                        antenna-strict-fault``
-                 joins it, was never run on the
-                 top.
+                 counts a diode only where a metal   GDS: 0 markers in 31 rules      ``make
+                 at or below the checked layer       (run 060). The boundary         antenna-strict-fault``
+                 joins it, was never run on the      diodes stand 41 um or more
+                 top.                                from the quarter pins; open.
 C5     low       Finding T2 had no test.             Case ``reply_reset`` (see T2).  ``reply_reset``
 C6     medium    The hit paths had the smallest      The hits' minimum budget is     budget record, sections
                  flat hold slack (+0.039 ns) while   the measured top share at the   8 and 10
@@ -190,6 +190,13 @@ C7     high      Flat timing of the shift mode       Both levels count the reset
                  for itself, and the input delay     bounds its trunks at 3.2 ns.
                  counted it from the mean clock
                  arrival (3.7 ns).
+C8     medium    On the rebuilt top the top's share  Open. The top's flow and        budget record, section 9
+                 of ``crossing_phase`` and           sign-off time its paths to the  (``BUDGET OVER`` lines of
+                 ``l1_write_address`` to             quarters against the view,      ``make flat-timing``)
+                 ``u_quarter_0`` is 0.80 and 0.41    whose checks follow the
+                 ns over the rebudgeted maximum,     quarter's registers and not
+                 with the flat slack positive.       its budget; a bound in the
+                                                     top's flow would hold it.
 T5     low       A core reset that starts inside     None in the frozen RTL. The     open; ``reply_reset``
                  the reply window and ends before    outcome of a reset that lasts   does not place such a
                  the ``ring_clk`` edge that takes    past that edge is given in      reset

@@ -18,11 +18,12 @@ constraints. The hits enter on the north edge, every other signal on the
 east edge, and the south edge faces the bias block with no signals. The
 process is IHP SG13G2 and the core clock runs at 120 MHz.
 
-Every figure below names the run or report it comes from. Runs 024 (quarter
-layout) and 034 (top layout) are the layouts that runs 035 (flat timing and
-clock report), 040 and 041 (whole sign-off of each level) were made on. The
-port budgets are those of the one rebudget, made on the same layouts in run
-043.
+Every figure below names the run or report it comes from. The layouts are
+those of run 057 (quarter) and run 060 (top), both built on the rebudgeted
+constraints. Runs 058 and 061 are the whole sign-off of each level on them,
+and run 062 times them flat and writes the budget record. The port budgets
+are those of the one rebudget, made in run 043 on the earlier layouts of
+runs 024 and 034.
 
 2 Hand-off package
 ==================
@@ -73,8 +74,10 @@ listed. The budget record names the SHA-256 of the layouts it was made
 from, so the two can be compared.
 
 ``make handoff-views`` copies the quarter's abstract, its three timing views
-and its written-out constraints (as ``handoff/quarter_func.sdc``) into the
-repository byte for byte, so that a rebuild can be compared with them.
+and its written-out constraints (``handoff/quarter.sdc``) into the
+repository without the generator's banner line. The files there are those
+of run 057. The quarter's sign-off configuration lists them for its
+``rebuilt`` check, which holds each one to the view just built.
 
 3 Placement
 ===========
@@ -84,7 +87,7 @@ repository byte for byte, so that a rebuild can be compared with them.
 
 The four instances sit in a row along the south edge of the top, each under
 its 30 matrix columns, at x = 3000q + 15 um (``flow/correlator/macros.tcl``).
-The following table gives the placement of run 034.
+The following table gives the placement of run 060.
 
 ===============  ========  ===============  =============  ===========  =================
 Instance         Columns   Origin x (um)    Origin y (um)  Orientation  ``quarter_index``
@@ -105,7 +108,7 @@ the quarters' hit pins. A placement at another x must move the tracks with
 it.
 
 The top's own SRAM (``u_l1_readout.u_strip_memory.u_macro``, 784.48 x
-191.34 um) sits R0 at (10,815.78, 869.40) um in run 034, 400 um in from the
+191.34 um) sits R0 at (10,815.78, 869.40) um in run 060, 400 um in from the
 east edge and 43 um below the north edge, over ``u_quarter_3``.
 
 3.2 Keep-outs and channels
@@ -129,7 +132,8 @@ the two ends 15 um, which repeats the instances at the 3,000 um pitch of 30
 columns. They carry no cells, and the top routes across them. The half-density
 bands leave room for the 808 signal pins of each north edge, and the wider
 one covers the 264 pins that are not hits, where a single track of global
-route overflow remained in runs 016 to 028.
+route overflow remained in runs 016 to 028. In run 060 no cell at all
+stands in the 40 um band (section 10).
 
 The quarter's abstract blocks its own shapes on Metal1 to TopMetal1, merged,
 and not whole layers. The supply rails overhang the outline, so a whole
@@ -155,7 +159,7 @@ of section 3.1 also fit the R0 pin positions only.
 Every signal pin of the quarter is on its north edge (y = 468.72 um), as a
 0.20 x 0.80 um shape. The following table gives the pin groups in the
 quarter's own coordinates, the hits first and then the other groups from
-west to east, from the abstract of run 024's layout
+west to east, from the abstract of run 057's layout
 (``flow/quarter/pins.tcl``).
 
 =======================  ====  ======  ============================  =========
@@ -199,7 +203,7 @@ a quarter pin lies at its local x plus 3000q + 15 um.
 The top's north edge carries the 1,920 hits on Metal4. Column c is centred
 at x = 100c + 50 um with the rows 0.96 um apart, which puts each top pin
 directly over the matching quarter pin. The 186 other pins are on the east
-edge on Metal3, 1.68 um apart from y = 630.00 to 940.80 um in run 034, in
+edge on Metal3, 1.68 um apart from y = 630.00 to 940.80 um in run 060, in
 this order from the south: ``stub_lane``, ``l1_lane``, ``scan_out``,
 ``ring_out``, ``scan_en``, ``test_mode``, ``rst_n``, ``clk`` (y = 798.00 um),
 ``ring_clk``, ``ring_rst_n``, ``ring_in``, ``scan_in``, ``trigger``,
@@ -222,26 +226,29 @@ tree from its pin. The two clocks are asynchronous to each other.
 ----------------------------
 
 The following table gives the mean clock arrival at the registers, in ns,
-from the clock report of run 035 (``make clock-report``). The quarter row
-is the quarter alone, counted from its own clock pin. The other rows count
-from the top's clock port.
+from the clock report of run 062 (``make clock-report``) on the layouts of
+runs 057 and 060. The quarter row is the quarter alone, counted from its own
+clock pin. The other rows count from the top's clock port.
 
 ================  =========  =========  ==============  ==============
 Scope             clk slow   clk fast   ring_clk slow   ring_clk fast
 ================  =========  =========  ==============  ==============
-quarter alone     1.339      0.575      0.581           0.241
-top registers     3.408      1.737      2.254           1.197
-``u_quarter_0``   3.355      1.679      2.432           1.304
-``u_quarter_1``   3.425      1.700      2.440           1.281
-``u_quarter_2``   3.453      1.754      2.321           1.211
-``u_quarter_3``   3.376      1.741      2.278           1.231
+quarter alone     1.368      0.573      0.528           0.215
+top registers     3.733      1.651      2.514           1.158
+``u_quarter_0``   3.627      1.655      2.598           1.241
+``u_quarter_1``   3.550      1.617      2.600           1.241
+``u_quarter_2``   3.659      1.615      2.684           1.255
+``u_quarter_3``   3.589      1.612      2.668           1.240
 ================  =========  =========  ==============  ==============
 
-The top's trunk to a quarter pin is therefore about 2.0 ns at the slow corner
-and 1.1 ns at the fast one. The spread of the four placements' means is
-0.097 ns (slow) and 0.076 ns (fast) on ``clk``, and 0.161 ns (slow) and
-0.093 ns (fast) on ``ring_clk``, against the report's own limit of 0.150 ns
-(run 035).
+The top's trunk to a quarter pin is therefore about 2.2 ns on ``clk`` and
+2.1 ns on ``ring_clk`` at the slow corner, and 1.0 to 1.1 ns at the fast
+one. The spread of the four placements' means is 0.109 ns (slow) and
+0.043 ns (fast) on ``clk``, and 0.085 ns (slow) and 0.015 ns (fast) on
+``ring_clk``, within the report's own limit of 0.150 ns. The ``ring_clk``
+spread was 0.161 ns at the slow corner on the top of run 034, until delay
+cells were put in front of the early quarter pins after the tree
+(``flow/correlator/clock_balance.tcl``).
 
 The next table gives the skew over the port registers, in ns, from the same
 report, against 0.5 ns on ``clk`` and 3 ns on ``ring_clk``.
@@ -249,14 +256,19 @@ report, against 0.5 ns on ``clk`` and 3 ns on ``ring_clk``.
 ================  =========  =========  ==============  ==============
 Scope             clk slow   clk fast   ring_clk slow   ring_clk fast
 ================  =========  =========  ==============  ==============
-quarter           0.136      0.073      0.013           0.015
-top               0.152      0.071      0.017           0.013
+quarter           0.157      0.104      0.005           0.005
+top               0.150      0.068      0.063           0.033
 ================  =========  =========  ==============  ==============
 
-The quarter's own sign-off (run 040) reports a clock latency of 1.333 ns,
-a skew of 0.146 ns and a port skew of 0.072 ns. The top's sign-off (run 041)
-reports a port-register skew of 0.067 ns on ``clk`` and 0.014 ns on
+The quarter's own sign-off (run 058) reports a clock latency of 1.349 ns,
+a skew of 0.146 ns and a port-register skew of 0.074 ns on ``clk`` and
+0.003 ns on ``ring_clk`` at the slow corner. The top's sign-off (run 061)
+reports a port-register skew of 0.073 ns on ``clk`` and 0.041 ns on
 ``ring_clk`` at the slow corner.
+
+The quarter's slow timing view gives a minimum period of 8.314 ns at its
+``clk`` pin (run 057). The top's sign-off checks it against the 8.333 ns
+period with 0.019 ns to spare (run 061).
 
 5.3 Reference of the port budgets
 ---------------------------------
@@ -278,14 +290,13 @@ clock, before the tree exists, the procedure returns ``-clock CLOCK`` alone. A
 reader without the procedure can write the same constraint with
 ``-reference_pin`` on any register near the mean.
 
-The written-out constraints (``quarter/quarter.sdc``) hold the same budgets
-without the reference pin, because they are written from the database with
-ideal clocks. Timed with the quarter's propagated tree, every delay in them
-then counts from the clock edge at the port, which moves each budget by the
-quarter's mean insertion delay (1.339 ns at slow and 0.575 ns at fast, run
-035). Input setup and output hold then look that much easier, and output
-setup and input hold that much harder. The budgets hold for the committed
-constraints.
+The written-out constraints (``quarter/quarter.sdc``) are written from the
+database behind its built tree at the slow corner, so each port delay keeps
+the reference pin that the procedure chose there and the file sources
+nothing. In those of run 057 every ``clk`` budget counts from
+``u_z_merge.present[70]$_DFF_PP0_/CLK`` and every ``ring_clk`` budget from
+``u_ring_node.data_word[5]$_DFFE_PP_/CLK``. The two reset inputs carry no
+reference pin, because their bounds run from the port (section 7).
 
 6 Port budgets
 ==============
@@ -347,6 +358,13 @@ pin OCV       0.10   0.05   5% derate on the top's clock insertion to the
 ECO shift     0.07   0.02   arrival moved at a pin by the routed top's ECO
 ============  =====  =====  ==================================================
 
+The parts were sized on the layouts of run 043. On those of run 062 the
+largest difference on the 20 correlation endpoints is 77 ps, with flat
+timing giving the smaller setup slack, and the top's trunk to the quarter
+pins is about 2.2 ns at the slow corner (section 5.2), whose 5% is 0.11 ns.
+The bands were kept as they are, since the budgets come from the one
+rebudget of section 6.1.
+
 6.3 Budget record
 -----------------
 
@@ -357,17 +375,72 @@ hold at the fast and slow corners. It writes the budget record. The record
 names its sources with their SHA-256, gives the slack of each path group,
 the mean clock arrival of each level and placement, and for each quarter
 port group the budget and the worst flat slack through its pins in each
-placement. A positive slack in every placement means that the top meets the
-quarter's budget there. From the first run on the rebudgeted constraints it
-also gives the rebudget of section 6.1 and the top share of each group now
-against its budget. ``runs/rebudget.csv`` holds the rebudget itself: the
-first budgets, the top share of each group in each placement, the new
-budgets and their basis.
+placement. A positive slack in every placement means that the two levels
+together meet timing there. Whether the top keeps within the quarter's
+budget is shown by the top share of each group now, which the record gives
+against the budget beside the rebudget of section 6.1. ``runs/rebudget.csv``
+holds the rebudget itself: the first budgets, the top share of each group
+in each placement, the new budgets and their basis.
 
-The record in the repository is that of run 035, made before the rebudget
-on the first budgets. It shows no setup miss (the four ``clk`` endpoints at
-0.000 ns are exit lockup latches, which borrow) and +0.039 ns of hold at
-the fast corner.
+The record in the repository is that of run 062, made on the layouts of
+runs 057 and 060. Flat timing passes in every placement, in both modes, for
+setup at the slow corner and for hold at the fast and slow corners. The
+following table gives its worst slack by kind of endpoint and level in the
+functional mode, in ns. The four quarters give the same figures. A dash
+means that the record finds no endpoint of that kind within 2 ns.
+
+=================  ============  ==========  =========  =========
+Level              Endpoint      Setup slow  Hold fast  Hold slow
+=================  ============  ==========  =========  =========
+top                flip-flop     +0.055      +0.081     +0.302
+top                lockup latch  +0.000      +0.294     +0.834
+top                memory        -           +0.115     +0.268
+top                output port   +0.048      +0.174     +0.526
+each quarter       flip-flop     +0.031      +0.096     +0.353
+each quarter       memory        -           +0.046     +0.289
+=================  ============  ==========  =========  =========
+
+The one endpoint at 0.000 ns is the exit lockup latch ``scan_lockup_4_exit``,
+which borrows what its input path from ``u_quarter_0`` needs and counts as
+met. The paths that the exit latches launch keep at least +1.890 ns in the
+functional mode. In shift mode the worst flat slack is +1.113 ns, on the
+recovery from ``rst_n`` in ``u_quarter_0``, and the worst hold +0.046 ns.
+
+The next table gives, for each functional port group, the largest setup
+share and the smallest hold share of the top now, and the worst flat slack
+through the group's pins, in ns, with the placement of each (run 062).
+
+========================================  ===========  =============  =============  ============  ============
+Ports                                     Budget       Largest setup  Smallest hold  Flat setup    Flat hold
+                                          max / min    share          share          slack, slow   slack, fast
+========================================  ===========  =============  =============  ============  ============
+``hit``                                   5.75/-0.15   5.499 (q3)     -0.009 (q0)    +1.069 (q1)   +0.252 (q0)
+``hit_west``, ``hit_east``                5.70/-0.05   5.459 (q1)     0.015 (q0)     +1.244 (q1)   +0.196 (q1)
+``strip``                                 7.15/0.00    7.002 (q0)     0.148 (q3)     +0.445 (q0)   +0.270 (q3)
+``crossing_phase``                        6.15/0.05    6.949 (q0)     0.239 (q3)     +0.364 (q0)   +0.446 (q3)
+``l1_write_address``                      6.15/0.00    6.564 (q0)     0.172 (q3)     +0.469 (q0)   +0.403 (q3)
+``l1_read``, ``l1_read_address``          6.85/0.00    5.758 (q0)     0.168 (q3)     +1.594 (q0)   +0.351 (q3)
+``quarter_index``                         5.50/0.00    no path        no path        no path       no path
+``stub`` (out)                            6.00/0.05    5.796 (q0)     0.081 (q2)     +0.663 (q0)   +0.299 (q2)
+``l1_data``, ``l1_valid`` (out)           6.70/0.00    6.692 (q0)     0.089 (q3)     +0.621 (q0)   +0.236 (q3)
+``ring_in``                               4.95/0.30    4.549 (q1)     0.295 (q3)     +92.837 (q1)  +0.571 (q3)
+``ring_out`` (out)                        10.65/0.80   7.956 (q0)     0.713 (q1)     +90.738 (q0)  +0.863 (q1)
+``scan_in[7:0]``                          6.25/0.05    5.685 (q1)     0.241 (q3)     +0.999 (q3)   +0.412 (q3)
+``scan_out[7:0]`` (out)                   5.50/0.00    latch          0.229 (q2)     +0.000 (q0)   +0.504 (q2)
+``scan_in[8]``                            51.40/0.30   52.325 (q0)    0.520 (q3)     +46.658 (q0)  +0.635 (q3)
+``scan_out[8]`` (out)                     30.00/0.00   latch          0.111 (q1)     +42.847 (q0)  +0.294 (q1)
+========================================  ===========  =============  =============  ============  ============
+
+In five groups the top's share now lies outside the quarter's budget. The
+setup share exceeds the maximum for ``crossing_phase`` (by 0.799 ns) and
+``l1_write_address`` (by 0.414 ns) at ``u_quarter_0``, and for
+``scan_in[8]`` at ``u_quarter_0`` and ``u_quarter_1`` (by 0.925 and
+0.093 ns, on the 100 ns ``ring_clk``). The hold share falls below the
+minimum for ``ring_out`` at ``u_quarter_1`` (by 0.087 ns) and for
+``ring_in`` at ``u_quarter_3`` (by 0.005 ns). The quarter's own sign-off
+therefore does not cover those pins in those placements. Flat timing passes
+there, because the quarter's paths from those pins have slack beyond their
+budgets, and it is the check that covers them.
 
 7 Resets and modes
 ==================
@@ -400,7 +473,10 @@ bounds its part from its own pin at 4.70 ns for ``rst_n`` and 4.80 ns for
 run 043 (3.396 and 3.332 ns, both at ``u_quarter_0``) and the 0.20 ns setup
 guard band. The top's flow holds its trunks to the quarter pins within
 3.2 ns (``constraints/correlator_flow.sdc``), below the shares of run 043,
-so that the rebuilt top leaves margin under the quarter's bound.
+so that the rebuilt top leaves margin under the quarter's bound. On the top
+of run 060 the share is at most 2.857 ns for ``rst_n`` and 2.213 ns for
+``ring_rst_n``, both at ``u_quarter_0``, and flat timing of the shift mode
+leaves +1.113 ns on the recovery from ``rst_n`` there (run 062).
 
 ``scan_en`` and ``test_mode`` reach every quarter from the top's pins. Each
 mode's constraints hold them by case analysis, and they carry no budget.
@@ -433,9 +509,10 @@ says. The nine exit latches are placed with the stitching, which orders each
 chain by location after placement. Every latch is ``sg13g2_dllrq_1``, open
 while its chain's clock is low, so that the next element's first flip-flop
 takes at each edge the bit of the edge before wherever the clock trees
-differ. In run 031 a quarter chain held 420 flip-flops on ``clk`` and 36 on
-``ring_clk``, and a top chain 2,152 or 2,153 on ``clk`` and 188 on
-``ring_clk``, quarters included.
+differ. On the netlists of runs 057 and 060 a quarter chain holds 420
+flip-flops on ``clk`` and 36 on ``ring_clk``, and a top chain 2,152 or 2,153
+on ``clk`` and 188 on ``ring_clk``, quarters included, with four lockup
+latches (``make scan-shift-check``).
 
 In ``shift`` both clocks run at 25 MHz (40 ns) with ``scan_en`` and
 ``test_mode`` at 1. The following table gives the quarter's shift budgets,
@@ -455,11 +532,14 @@ latch that opens in the low half of the period, so their top share is over
 half the period (21.838 ns at most in run 043), against 12.183 ns at
 ``u_quarter_3``, which the top's scan input port feeds directly.
 
-The top's own shift constraints give its scan ports 10 ns. The quarter's
-sign-off reports +1.976 ns of shift setup at the slow corner (run 040). The
-top's sign-off reports +1.235 ns at slow and +0.056 ns of hold at fast in shift mode
-(run 041). The scan shift simulation passed all nine chains of both levels
-on the netlists of runs 024 and 034 (run 035).
+The top's own shift constraints give its scan ports 10 ns. In shift mode
+the quarter's sign-off reports +0.512 ns at the slow corner, on a recovery
+path from ``rst_n``, and +0.020 ns of hold at the fast one (run 058). The
+top's sign-off reports +1.937 ns at slow, also a recovery path from
+``rst_n``, and +0.089 ns of hold at fast (run 061). The
+scan shift simulation passes all nine chains of both levels on the netlists
+of runs 057 and 060, and fails on chain 3 alone of a quarter copy with that
+chain cut (``make scan-shift-fault``).
 
 9 Power
 =======
@@ -474,44 +554,54 @@ The following table gives the supply structure of each level
 Level      Supply pins                        Grid
 =========  =================================  =====================================
 quarter    ``VDD``, ``VSS`` on vertical       Metal1 rails, TopMetal1 straps 2.2 um
-           TopMetal1 straps over the full     wide at 100.8 um per net, Metal5
+           TopMetal1 straps over the full     wide at 200 um per net, Metal5
            height                             straps across the SRAMs' Metal4 pins
 top        ``VDD``, ``VSS`` on horizontal     Metal1 rails, TopMetal1 straps 2.2 um
-           TopMetal2 straps over the full     wide at 50.4 um per net, TopMetal2
+           TopMetal2 straps over the full     wide at 100.8 um per net, TopMetal2
            width                              straps 3.0 um wide at 50 um per net
 =========  =================================  =====================================
 
-In the quarter's abstract of run 024 the TopMetal1 straps are 29 of ``VDD``
-and 30 of ``VSS``, ``VSS`` first at x = 12.6 um and ``VDD`` at 63.0 um, each
-net repeating every 100.8 um. The top's TopMetal2 straps run the whole
-12,000 um, ``VSS`` at y = 25 + 50k um and ``VDD`` at y = 50k um (run 034).
-Over each quarter the straps at y = 25 to 450 um cross its TopMetal1 straps,
-and a TopVia2 joins them wherever both are of the same net, nine times on
-every full-height quarter strap. The top's own TopMetal1 straps also run
-over the quarters, between the quarters' straps, and join only the TopMetal2
-straps there. Their pitch of 25.2 um between nets and the quarters' 50.4 um,
-with the 15 um offset of each instance, leave at least 4.4 um between a top
-strap and a quarter strap in every placement (run 034).
+The quarter's straps follow the 100 um pitch of the hit groups and stand
+midway between them, ``VDD`` and ``VSS`` in turn. In the abstract of run
+057 they are 15 of ``VSS``, the first at x = 85 um, and 14 of ``VDD``, the
+first at x = 185 um, each net repeating every 200 um. A fifteenth ``VDD``
+pin is a short TopMetal1 strap at x = 1,476.62 um between the two SRAMs,
+201 um high from the south edge. The via stacks from the straps down to the
+rails are two cuts wide in the quarter and one cut wide at the top.
+
+The top's TopMetal2 straps run the whole 12,000 um, ``VSS`` at
+y = 25 + 50k um and ``VDD`` at y = 50k um (run 060). Over each quarter the
+straps at y = 25 to 450 um cross its TopMetal1 straps, and a TopVia2 joins
+them wherever both are of the same net, nine times on every full-height
+quarter strap and four times on the short one. The top's own TopMetal1
+straps also run over the quarters, between the quarters' straps, and join
+only the TopMetal2 straps there. Their pitch of 50.4 um between nets and the
+quarters' 100 um, with the 15 um offset of each instance, leave at least
+3.6 um between the edges of a top strap and a quarter strap in every
+placement (run 060).
 
 9.2 Static drop
 ---------------
 
 The specification's limit of 3% static drop per rail is split between the
 levels, because their drops add. The quarter has 2% and the top's grid
-1%. The following table gives the
-sign-off figures.
+1%. The following table gives the sign-off figures.
 
 =========  ======  ==================  ===========  ===========================
 Level      Limit   Worst drop          Power        Run
 =========  ======  ==================  ===========  ===========================
-quarter    2%      0.066% (0.79 mV)    17.3 mW      040, sign-off ``ir``
-top        1%      0.072% (0.86 mV),   85.8 mW,     041, sign-off ``ir``
+quarter    2%      0.217% (2.60 mV),   16.8 mW      058, sign-off ``ir``
+                   on ``VDD``
+top        1%      0.472% (5.67 mV),   84.0 mW,     061, sign-off ``ir``
                    on ``VSS``          quarters
                                        included
 =========  ======  ==================  ===========  ===========================
 
-Power is that of the testbench's workload. The top's figure is at the
-typical corner.
+Power is that of the testbench's workload at the typical corner. The top's
+figure counts each quarter with the 16.85 mW of the quarter's own run.
+Both drops are higher than on the earlier layouts, whose straps stood twice
+as close (0.066% in the quarter in run 040, 0.072% at the top in run 041),
+and stay well inside their shares.
 
 10 Antennas at the boundary
 ===========================
@@ -526,38 +616,68 @@ quarter through its abstract. The top therefore places an antenna diode
   the top's rows.
 - Beside every top-level gate input that a quarter output drives.
 
-Clock and supply nets get none. The top of run 028 held 3,165 such diodes.
-The quarter's abstract of run 024 carries the antenna gate area of its 662
-input pins and the diffusion area of its 146 outputs. The top's whole
-sign-off (run 041) passed its antenna check. The kit's antenna deck made
-stricter for diodes that only a higher metal joins has not been run on the
-top's GDS.
+Clock and supply nets get none. The top of run 060 holds 3,165 such diodes
+and 115 that the router's antenna repair added, 3,280 ``sg13g2_antennanp``
+in all. The quarter's abstract of run 057 carries the antenna gate area of
+its 662 input pins and the diffusion area of its 146 outputs. The top's
+whole sign-off (run 061) passed its antenna check.
+
+The kit's antenna deck made stricter, so that a diode counts for a layer
+only where that layer or one below joins it to the gate (``make
+antenna-strict``), found no marker in any of its 31 rules on the merged GDS
+of run 060, as on that of run 034.
+
+The diodes at the quarter inputs do not stand where this step puts them.
+In run 060 no diode lies below y = 510.30 um, the first row above the
+40 um band over the north edges (section 3.2), while the edges are at
+y = 469.14 um. Each of these diodes therefore stands at least 41 um from its
+pin (46 um at the median), and the router may join it to the net on any
+layer. The top of run 034 showed the same. The band holds no cell at all in
+run 060, so the detailed placement at the end of this step is the likely
+cause, but that has not been confirmed. Both antenna checks above pass with
+the diodes where they are.
 
 11 Open items
 =============
 
-The design is not yet closed as the specification asks. The following are
-open, or were not run:
+After the one rebudget the quarter signs off (run 058, SIGNOFF PASS with 29
+checks), the top signs off with the quarter's views (run 061, SIGNOFF PASS
+with 30 checks), and flat timing passes in all four placements in both modes
+(run 062). The following are open, or were not run:
 
-- The rebudgeted constraints of section 6.1 are committed, and both levels
-  are being built again on them. The layouts, sign-off runs, clock report and
-  flat timing cited above are those of runs 024 to 041, made on the first
-  budgets, and the budget record in the repository is that of run 035.
-- The clock report fails its own limit of 0.150 ns on the spread of the four
-  placements' mean ``ring_clk`` arrival at the slow corner (0.161 ns, run
-  035). Port-register skew passes everywhere.
-- The top's global route may leave one edge one track over its adjusted
-  capacity above ``u_quarter_2``'s pin cluster (runs 026 to 028), and
-  detailed routing is allowed to start past it. Detailed routing of runs 028
-  and 033 ended with no violation.
-- The top's sign-off leaves out the kit's extra rule decks. ``make
-  min-area`` checks their rules M3.d and M4.d over the top's GDS with the
-  quarter's own GDS in place, and the quarter's own sign-off runs all of
-  them.
-- The stricter antenna deck of section 10 has not been run on the top.
-- Four mutants survive the testbench. Three are equivalent at the ports, and
-  one differs only in results that the specification leaves free (section
-  6.5).
-- The written-out constraints carry no reference pin (section 5.3).
-- The package of section 2 has not yet been made from a layout signed off on
-  the rebudgeted constraints.
+- In six places of five port groups the top's share now lies outside the
+  quarter's budget (section 6.3; finding C8 of the design review). Flat timing covers those pins, and the quarter's own
+  sign-off does not.
+- Finding T5 of the design review stays open in the frozen RTL. A core reset
+  that starts inside the reply window and ends before the ``ring_clk`` edge
+  that takes the reply can still tear the status. A minimum ``rst_n`` low
+  time or a change of the reply registers would close it.
+- The top's sign-off leaves out the kit's extra rule decks (run 061). ``make
+  min-area`` checks their rules M3.d and M4.d over the merged GDS of run 060
+  with the quarter's own GDS in place, and passes. The other extra rules
+  have not been run on the top. The quarter's own sign-off runs them all.
+- The antenna diodes at the quarter inputs stand 41 um or more from their
+  pins (section 10). ``make antenna-strict`` took about an hour on run 060
+  and is not one of the steps of ``make signoff``.
+- The top's sign-off times each quarter through its timing views, not flat,
+  does not see the clock crossings inside the quarters, and checks DRC and
+  LVS with the quarters and the SRAMs as black boxes. Run 062 is therefore
+  the only timing across both levels, and the quarter's own run 058 the only
+  crossing, DRC and LVS check inside it. The SRAMs are checked inside by
+  neither run.
+- Neither sign-off run checked density. Both note that the router's checker
+  skips some LEF58_ENCLOSURE rules of the LEF, that equivalence is proven
+  with ``scan_en`` at 0 and without the scan outputs, that the reset
+  crossings of the shift mode are listed with a reason and not verified, that
+  the static drop assumes ideal supplies at the supply pins, and that power
+  leaves out glitches.
+- Run 058 reports its ``rebuilt`` check as not applicable (no view listed),
+  so the views in ``handoff/`` have not yet been held to a build by a
+  sign-off run.
+- Mutants survive the testbench at both levels. In run 058 one of 30
+  survives (survivor 8, a clock inverted at a clock gate), which differs
+  only in results that specification section 6.5 leaves free. In run 061
+  one of 30 and two of the 20 control mutants survive (survivors 3, 91 and
+  95), which are equivalent at the ports (``runs/007_first_pass.rst``).
+- Neither sign-off run is a release run, and the package of section 2 has
+  not been made from the layouts of runs 057 and 060.

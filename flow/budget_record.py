@@ -63,7 +63,7 @@ def parse_line(report, line):
     elif key == "unannotated_drivers":
         report["unannotated"] = words[2:]
     elif key == "latches":
-        report["latches"] = words[2:]
+        report["latches"] = [word.strip("{}") for word in words[2:]]
     elif key == "clock_mean":
         pairs = words[2:]
         report["clock_mean"][words[1]] = {pairs[i]: float(pairs[i + 1]) for i in range(0, len(pairs), 2)}
@@ -629,7 +629,10 @@ def write_record(args, reports, delays, shift_delays, rebudget, sources, revisio
     if len(rows) != 2 * args.correlation_count:
         raise RecordError(f"{len(rows)} correlation rows, not {2 * args.correlation_count}")
     out.append(table(["Check", "Endpoint", "Sign-off", "Flat", "Difference", "Flat RC"], rows))
-    out.append(paragraph(f"The largest difference is {worst_difference * 1000:.0f} ps."))
+    out.append(paragraph(f"The largest difference is {worst_difference * 1000:.0f} ps." + (
+        """ The flat run extracts with the layout tool and the sign-off with its own program, from the same
+        rules; where they part by more than 20 ps, the run's record in runs/ gives the nets and the
+        cause.""" if worst_difference > 0.020 else "")))
 
     out += heading(8, "Rebudget")
     setup_parts = ", ".join(f"{label} {value:.2f} ns ({reason})" for label, value, reason in GUARD["setup"])
@@ -677,6 +680,32 @@ def write_record(args, reports, delays, shift_delays, rebudget, sources, revisio
             cells.append(f"{'-' if setup is None else f'{setup:.3f}'} / {'-' if hold is None else f'{hold:.3f}'}")
         rows.append([name(group), budget] + cells)
     out.append(table(["Group", "Budget max / min"] + instances, rows))
+
+    over = []
+    for group, info in func_slow["groups"].items():
+        clock, largest, smallest, max_delay = budget_of(delays, info["direction"], info["patterns"])
+        for instance in instances:
+            setup, hold = shares[(group, instance)]
+            if group in RESET_GROUPS:
+                if setup is not None and max_delay is not None and setup > TOP_RESET_BOUND - max_delay:
+                    over.append(f"{name(group)} at ``{instance}``: arrival {setup:.3f} ns, over the top's "
+                                f"{TOP_RESET_BOUND - max_delay:.3f} ns")
+                continue
+            if group in LATCH_OUTPUT_GROUPS:
+                setup = None
+            if setup is not None and setup > largest:
+                over.append(f"{name(group)} at ``{instance}``: setup share {setup:.3f} ns, over the maximum "
+                            f"{largest:.2f} ns by {setup - largest:.3f} ns")
+            if hold is not None and hold < smallest:
+                over.append(f"{name(group)} at ``{instance}``: hold share {hold:.3f} ns, under the minimum "
+                            f"{smallest:.2f} ns by {smallest - hold:.3f} ns")
+    if over:
+        out.append(paragraph(f"""The top's share lies outside the quarter's budget in {len(over)} places, which
+            the quarter's own sign-off does not see; the flat slack of section 10 covers them:"""))
+        out += [f"- {line}" for line in over] + [""]
+    else:
+        out.append(paragraph("The top's share lies within the quarter's budget in every group and placement."))
+    args.budget_over = over
 
     number = 10
     for mode, sdc_delays in (("func", delays), ("shift", shift_delays)):
@@ -737,6 +766,8 @@ def command_record(args):
         sources.append((item, path, digest(path)))
     found = write_record(args, reports, delays, shift_delays, rebudget, sources, commit())
     print(f"BUDGET RECORD written to {args.output}")
+    for line in args.budget_over:
+        print(f"BUDGET OVER {line.replace('``', '')}")
     for line in found:
         print(f"FLAT MISS {line}")
     if found:

@@ -81,12 +81,16 @@ Run    Level       S       Stage      WNS ns  TNS ns  Hold    Overflow  DRC  Cel
 057    quarter     6       eco        +0.043  0       +0.019  0         0    29,350     0.545  Metal2 reserve 0.4; shift +0.614       
 059    correlator  6       grt        -0.000  0       +0.102  1         -    -          -      ring_clk balance, two-cut stacks       
 060    correlator  6       eco        -0.000  0       +0.075  0         0    22,980     0.463  one-cut stacks; clock spread 0.085     
+058    quarter     6       sign-off   +0.042  0       +0.020  -         0    29,350     0.545  SIGNOFF PASS (29 checks)               
+061    correlator  6       sign-off   0.000   0       +0.089  -         0    22,980     0.463  SIGNOFF PASS (30 checks), levels       
+062    flat        6       flat       -0.000  0       +0.046  -         -    -          -      passes all placements, both modes      
 =====  ==========  ======  =========  ======  ======  ======  ========  ===  =========  =====  ========================================
 
 Cells of a placed run count every instance but fill and taps. Run 002 had
 -0.834 to -1.666 ns over three seeds. Runs 013 to 041 are recorded in
-``007_first_pass.rst``. The WNS of an ``eco`` row is the ECO's own timing at
-the sign-off's slow-corner capacitance; the other flow rows use the flow's
-extraction. The placed and global-route WNS of -0.000 ns at the top is the
-exit lockup latches borrowing. A flat row gives setup at the slow corner and
-hold at the fast one, from ``make flat-timing``.
+``007_first_pass.rst``, runs 042 to 062 in ``008_closure.rst``. The WNS of
+an ``eco`` row is the ECO's own timing at the sign-off's slow-corner
+capacitance; the other flow rows use the flow's extraction. The placed and
+global-route WNS of -0.000 ns at the top is the exit lockup latches
+borrowing. A flat row gives setup at the slow corner and hold at the fast
+one, from ``make flat-timing``.
