@@ -195,8 +195,10 @@ C8     medium    On the rebuilt top the top's share  Open. The top's flow and   
                  ``l1_write_address`` to             quarters against the view,      ``make flat-timing``)
                  ``u_quarter_0`` is 0.80 and 0.41    whose checks follow the
                  ns over the rebudgeted maximum,     quarter's registers and not
-                 with the flat slack positive.       its budget; a bound in the
-                                                     top's flow would hold it.
+                 with the flat slack positive.       its budget. A bound in the
+                                                     top's flow made its repair
+                                                     worse (run 063) and was
+                                                     dropped.
 T5     low       A core reset that starts inside     None in the frozen RTL. The     open; ``reply_reset``
                  the reply window and ends before    outcome of a reset that lasts   does not place such a
                  the ``ring_clk`` edge that takes    past that edge is given in      reset

@@ -271,3 +271,17 @@ The top times its paths to the quarters against the quarter's timing view,
 whose input checks follow the quarter's own registers and not its budget,
 so neither the top's flow nor its sign-off holds the top to the budget.
 These paths are the top's to fix, and are open.
+
+Run 063: a bound on the top's share, dropped
+--------------------------------------------
+
+To hold the top to the quarter's budget, the top's flow constraints were
+given, behind the built tree, a ``set_max_delay`` from ``clk`` to each
+quarter input group at the quarter's mean clock arrival plus its budget (the
+slow arrival at the quarter's clock pin and the 1.311 ns insertion of its
+view). The post-tree repair then ended worse, not better: the strip
+broadcast to ``u_quarter_0`` missed its real check by 1.785 ns after the
+tree and by 1.337 ns at global route, against 0.000 ns without the bound
+(run 060), and the route kept one track over capacity. The bound was taken
+out, and the top was rebuilt from the same files as run 060 (run 064). The
+overruns stay open (design review C8).
