@@ -84,11 +84,15 @@ Run    Level       S       Stage      WNS ns  TNS ns  Hold    Overflow  DRC  Cel
 058    quarter     6       sign-off   +0.042  0       +0.020  -         0    29,350     0.545  SIGNOFF PASS (29 checks)               
 061    correlator  6       sign-off   0.000   0       +0.089  -         0    22,980     0.463  SIGNOFF PASS (30 checks), levels       
 062    flat        6       flat       -0.000  0       +0.046  -         -    -          -      passes all placements, both modes      
+063    correlator  6       grt        -1.337  -10.43  +0.079  1         -    -          -      flow bound on top share, dropped       
+064    correlator  6       eco        -0.000  0       +0.075  0         0    22,980     0.463  run 060 again, same DEF                
+065    quarter     6       release    +0.042  0       +0.020  -         0    29,350     0.545  SIGNOFF PASS (31 checks), rebuilt      
+066    correlator  6       release    0.000   0       +0.089  -         0    22,980     0.463  SIGNOFF PASS (31 checks)               
 =====  ==========  ======  =========  ======  ======  ======  ========  ===  =========  =====  ========================================
 
 Cells of a placed run count every instance but fill and taps. Run 002 had
 -0.834 to -1.666 ns over three seeds. Runs 013 to 041 are recorded in
-``007_first_pass.rst``, runs 042 to 062 in ``008_closure.rst``. The WNS of
+``007_first_pass.rst``, runs 042 to 066 in ``008_closure.rst``. The WNS of
 an ``eco`` row is the ECO's own timing at the sign-off's slow-corner
 capacitance; the other flow rows use the flow's extraction. The placed and
 global-route WNS of -0.000 ns at the top is the exit lockup latches
