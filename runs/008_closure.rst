@@ -306,3 +306,29 @@ The quarter's ``rebuilt`` check held the five views in ``handoff/`` to the
 views just built. The release leaves out the kit's extra rule decks at both
 levels, as for any release of over 10,000 cells; the quarter's whole run 058
 had run them all and passed.
+
+Run 067: from a clean checkout
+==============================
+
+A clean clone of commit ``c44cc50`` with an empty ``build/`` ran ``make
+signoff`` and then ``make handoff``. Every step passed, and the package was
+built with its manifest:
+
+::
+
+    signoff-quarter              PASS
+    signoff-correlator           PASS
+    flat-timing                  PASS
+    clock-report                 PASS
+    ...
+    pictures                     PASS
+    MANIFEST 18 files, 380596735 bytes, commit c44cc503a7b0 (1 tracked files changed), run 067
+    signoff rc=0 5216 s; handoff rc=0 2 s; total 5218 s
+
+The layout steps ran at 8 threads and the two sign-off runs at 12 workers,
+on 15 cores, with the top's release run 066 sharing the machine for the
+first half hour. The one changed file is ``runs/budget_record.rst``, which
+``make flat-timing`` writes. The DEF, databases, views, SPEF and netlists of
+the package equal those of runs 057 and 064 byte for byte, and the budget
+record equals run 062's but for the sign-off records it names; the GDS
+differs only in its stream's time stamps.
