@@ -671,13 +671,8 @@ with 30 checks), and flat timing passes in all four placements in both modes
   crossings of the shift mode are listed with a reason and not verified, that
   the static drop assumes ideal supplies at the supply pins, and that power
   leaves out glitches.
-- Run 058 reports its ``rebuilt`` check as not applicable (no view listed),
-  so the views in ``handoff/`` have not yet been held to a build by a
-  sign-off run.
 - Mutants survive the testbench at both levels. In run 058 one of 30
   survives (survivor 8, a clock inverted at a clock gate), which differs
   only in results that specification section 6.5 leaves free. In run 061
   one of 30 and two of the 20 control mutants survive (survivors 3, 91 and
   95), which are equivalent at the ports (``runs/007_first_pass.rst``).
-- Neither sign-off run is a release run, and the package of section 2 has
-  not been made from the layouts of runs 057 and 060.
