@@ -332,3 +332,30 @@ first half hour. The one changed file is ``runs/budget_record.rst``, which
 the package equal those of runs 057 and 064 byte for byte, and the budget
 record equals run 062's but for the sign-off records it names; the GDS
 differs only in its stream's time stamps.
+
+Run 068: on a replaced machine
+==============================
+
+The machine was replaced after run 067, and ``build/`` was empty. On commit
+``8d58894``, ``make signoff`` rebuilt both levels and ran every step, and
+``make handoff`` built the package. Every step passed:
+
+::
+
+    SIGNOFF PASS quarter: 30 passed; not applicable: frozen, levels, faults, record
+    SIGNOFF PASS correlator: 30 passed; not applicable: frozen, rebuilt, faults, record
+    flat-timing                  PASS
+    clock-report                 PASS
+    ...
+    MANIFEST 18 files, 380596735 bytes, commit 8d58894ca8a3 (1 tracked files changed)
+    signoff rc=0 4703 s; handoff 3 s
+
+The layout steps ran at 8 threads and the sign-off runs at 12 workers on 15
+cores, with nothing else on the machine. Both DEF files equal those of runs
+057 and 064 (SHA-256 ``02de4d9cb4096ac1`` and ``2cfb41d269f4c800``), and the
+sign-off figures equal those of runs 058 and 061: quarter setup +0.042 ns,
+hold +0.020 ns, IR drop 0.217%, 16.8 mW; top setup 0.000 ns (lockup
+latches), hold +0.089 ns, IR drop 0.472%, 84.0 mW. The quarter's ``rebuilt``
+check held the committed views to the ones just built. The budget record
+that ``make flat-timing`` wrote differs from run 062's only in its title and
+commit line, and was not committed.

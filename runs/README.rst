@@ -89,11 +89,12 @@ Run    Level       S       Stage      WNS ns  TNS ns  Hold    Overflow  DRC  Cel
 065    quarter     6       release    +0.042  0       +0.020  -         0    29,350     0.545  SIGNOFF PASS (31 checks), rebuilt      
 066    correlator  6       release    0.000   0       +0.089  -         0    22,980     0.463  SIGNOFF PASS (31 checks)               
 067    both        6       release    +0.042  0       +0.020  0         0    -          -      clean checkout, make signoff 87 min    
+068    both        6       rebuild    +0.042  0       +0.020  0         0    -          -      replaced machine, make signoff 78 min  
 =====  ==========  ======  =========  ======  ======  ======  ========  ===  =========  =====  ========================================
 
 Cells of a placed run count every instance but fill and taps. Run 002 had
 -0.834 to -1.666 ns over three seeds. Runs 013 to 041 are recorded in
-``007_first_pass.rst``, runs 042 to 067 in ``008_closure.rst``. The WNS of
+``007_first_pass.rst``, runs 042 to 068 in ``008_closure.rst``. The WNS of
 an ``eco`` row is the ECO's own timing at the sign-off's slow-corner
 capacitance; the other flow rows use the flow's extraction. The placed and
 global-route WNS of -0.000 ns at the top is the exit lockup latches
