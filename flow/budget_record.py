@@ -346,6 +346,42 @@ def share_table(reports, instances, mode):
     return shares
 
 
+def budget_margins(reports, instances, delays, shift_delays):
+    """Share and margin to the budget of each mode, group and placement: (setup share, setup margin, hold
+    share, hold margin), the setup share at slow against the maximum and the smaller hold share at fast and
+    slow against the minimum. A group whose pins no path reaches has no share."""
+    margins = {}
+    for mode, sdc_delays in (("func", delays), ("shift", shift_delays)):
+        shares = share_table(reports, instances, mode)
+        for group, info in reports[f"{mode}_slow"]["groups"].items():
+            clock, largest, smallest, max_delay = budget_of(sdc_delays, info["direction"], info["patterns"])
+            entry = {"shares": {}}
+            if group in RESET_GROUPS:
+                if max_delay is None:
+                    raise RecordError(f"{mode} {group}: the quarter's constraints hold no bound")
+                limit = TOP_RESET_BOUND - max_delay
+                entry["budget"] = f"arrival {limit:.3f}"
+            else:
+                entry["budget"] = f"{largest:.2f} / {smallest:.2f}"
+            for instance in instances:
+                setup, hold = shares[(group, instance)]
+                setup_margin = hold_margin = None
+                if group in RESET_GROUPS:
+                    hold = None
+                    if setup is not None:
+                        setup_margin = limit - setup
+                else:
+                    if group in LATCH_OUTPUT_GROUPS:
+                        setup = None
+                    if setup is not None:
+                        setup_margin = largest - setup
+                    if hold is not None:
+                        hold_margin = hold - smallest
+                entry["shares"][instance] = (setup, setup_margin, hold, hold_margin)
+            margins[(mode, group)] = entry
+    return margins
+
+
 def rebudget_rows(reports, instances, delays, shift_delays):
     """One row for each group and mode whose budget the port delays set."""
     rows = []
@@ -503,6 +539,9 @@ def write_record(args, reports, delays, shift_delays, rebudget, sources, revisio
                      (("slow", args.signoff_spef_slow), ("fast", args.signoff_spef_fast))}
 
     found = misses(reports)
+    outside = [1 for entry in budget_margins(reports, instances, delays, shift_delays).values()
+               for setup, setup_margin, hold, hold_margin in entry["shares"].values()
+               for margin in (setup_margin, hold_margin) if margin is not None and margin < 0.0]
     title = f"Budget record, run {args.run_name}"
     out = [
         ".. " + "=" * 75,
@@ -518,6 +557,10 @@ def write_record(args, reports, delays, shift_delays, rebudget, sources, revisio
         paragraph("Flat timing passes in every placement, in both modes, for setup at the slow corner and for hold "
                   "at the fast and slow corners." if not found else
                   f"Flat timing fails at {len(found)} checks, listed in section 12."),
+        paragraph("The top's share lies within the quarter's budget in every group and placement, in both modes "
+                  "(section 9)." if not outside else
+                  f"The top's share lies outside the quarter's budget in {len(outside)} places (section 9), and "
+                  f"the run fails."),
     ]
 
     out += heading(1, "Sources")
@@ -666,46 +709,53 @@ def write_record(args, reports, delays, shift_delays, rebudget, sources, revisio
         at both levels: the top share is the arrival at the quarter pin, and the quarter's bound is the top's
         8.333 ns less the largest share in either mode and the setup guard band."""))
 
-    out += heading(9, "Top share now")
-    out += [paragraph("""The following table gives the top share of each group on the layouts of this run, in
-        ns, setup at slow / hold at fast or slow, against the budget that the quarter's constraints hold.""")]
+    out += heading(9, "Top share against the budget")
+    out += [paragraph("""The following table gives, for each mode, group and placement, the top share on the
+        layouts of this run and, in brackets, its margin to the budget that the quarter's constraints hold, in
+        ns: the setup share at slow against the maximum, and the smaller hold share at fast and at slow against
+        the minimum. A negative margin lies outside the budget, and fails the run. The resets' share is their
+        arrival at the quarter pin, against the top's 8.333 ns less the quarter's own bound. The scan outputs'
+        setup share is not given: they end at the top's lockup latches, which borrow (section 8).""")]
+    margins = budget_margins(reports, instances, delays, shift_delays)
     rows = []
-    shares = share_table(reports, instances, "func")
-    for group, info in func_slow["groups"].items():
-        clock, largest, smallest, max_delay = budget_of(delays, info["direction"], info["patterns"])
-        budget = f"{largest:.2f} / {smallest:.2f}" if group not in RESET_GROUPS else f"max delay {max_delay:g}"
+    for (mode, group), entry in margins.items():
         cells = []
         for instance in instances:
-            setup, hold = shares[(group, instance)]
-            cells.append(f"{'-' if setup is None else f'{setup:.3f}'} / {'-' if hold is None else f'{hold:.3f}'}")
-        rows.append([name(group), budget] + cells)
-    out.append(table(["Group", "Budget max / min"] + instances, rows))
+            setup, setup_margin, hold, hold_margin = entry["shares"][instance]
+            setup_text = "-" if setup is None else f"{setup:.3f} ({setup_margin:+.3f})"
+            hold_text = "-" if hold is None else f"{hold:.3f} ({hold_margin:+.3f})"
+            cells.append(f"{setup_text} / {hold_text}")
+        rows.append([mode, name(group), entry["budget"]] + cells)
+    out.append(table(["Mode", "Group", "Budget max / min"] + instances, rows))
 
     over = []
-    for group, info in func_slow["groups"].items():
-        clock, largest, smallest, max_delay = budget_of(delays, info["direction"], info["patterns"])
+    smallest_margin = None
+    for (mode, group), entry in margins.items():
         for instance in instances:
-            setup, hold = shares[(group, instance)]
-            if group in RESET_GROUPS:
-                if setup is not None and max_delay is not None and setup > TOP_RESET_BOUND - max_delay:
-                    over.append(f"{name(group)} at ``{instance}``: arrival {setup:.3f} ns, over the top's "
-                                f"{TOP_RESET_BOUND - max_delay:.3f} ns")
-                continue
-            if group in LATCH_OUTPUT_GROUPS:
-                setup = None
-            if setup is not None and setup > largest:
-                over.append(f"{name(group)} at ``{instance}``: setup share {setup:.3f} ns, over the maximum "
-                            f"{largest:.2f} ns by {setup - largest:.3f} ns")
-            if hold is not None and hold < smallest:
-                over.append(f"{name(group)} at ``{instance}``: hold share {hold:.3f} ns, under the minimum "
-                            f"{smallest:.2f} ns by {smallest - hold:.3f} ns")
+            setup, setup_margin, hold, hold_margin = entry["shares"][instance]
+            for check, share, margin in (("setup", setup, setup_margin), ("hold", hold, hold_margin)):
+                if share is None:
+                    continue
+                if smallest_margin is None or margin < smallest_margin[0]:
+                    smallest_margin = (margin, mode, group, instance, check)
+                if margin < 0.0:
+                    over.append(f"{mode} {name(group)} at ``{instance}``: {check} share {share:.3f} ns, "
+                                f"{'over the maximum' if check == 'setup' else 'under the minimum'} "
+                                f"by {-margin:.3f} ns")
+    if smallest_margin is None:
+        raise RecordError("no top share was measured")
+    margin, mode, group, instance, check = smallest_margin
+    out.append(paragraph(f"""The smallest margin is {margin:+.3f} ns: the {check} share of {name(group)} at
+        ``{instance}`` in the {'functional' if mode == 'func' else 'shift'} mode."""))
     if over:
-        out.append(paragraph(f"""The top's share lies outside the quarter's budget in {len(over)} places, which
-            the quarter's own sign-off does not see; the flat slack of section 10 covers them:"""))
+        out.append(paragraph(f"""The top's share lies outside the quarter's budget in {len(over)} places, and the
+            run fails:"""))
         out += [f"- {line}" for line in over] + [""]
     else:
-        out.append(paragraph("The top's share lies within the quarter's budget in every group and placement."))
+        out.append(paragraph("The top's share lies within the quarter's budget in every group and placement, "
+                             "in both modes."))
     args.budget_over = over
+    args.smallest_margin = smallest_margin
 
     number = 10
     for mode, sdc_delays in (("func", delays), ("shift", shift_delays)):
@@ -770,9 +820,17 @@ def command_record(args):
         print(f"BUDGET OVER {line.replace('``', '')}")
     for line in found:
         print(f"FLAT MISS {line}")
+    margin, mode, group, instance, check = args.smallest_margin
+    print(f"BUDGET SMALLEST MARGIN {margin:+.3f} ns: {mode} {check} {name(group)} at {instance}")
+    failures = []
     if found:
-        raise RecordError(f"flat timing fails at {len(found)} checks")
+        failures.append(f"flat timing fails at {len(found)} checks")
+    if args.budget_over:
+        failures.append(f"the top's share lies outside the quarter's budget at {len(args.budget_over)} places")
+    if failures:
+        raise RecordError("; ".join(failures))
     print("FLAT PASS in every placement, both modes, setup at slow and hold at fast and slow")
+    print("BUDGET PASS: the top's share lies within the quarter's budget in every group and placement, both modes")
 
 
 def main():
