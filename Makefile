@@ -281,6 +281,27 @@ QUARTER_VIEW_VARS = ODB=$(QUARTER_VIEW_ODB) PARASITICS=$(QUARTER_VIEW_RC) VIEW_S
 
 views-quarter: $(QUARTER_VIEWS) $(QV)/quarter.v
 
+# The same views held to the quarter's port budgets, for the top's own flow
+# (flow/budget_view.py); the top's sign-off and flat timing keep the real ones.
+# The ring outputs feed the next quarter's ring inputs through the top alone, and
+# the scan outputs end at the top's lockup latches.
+QB = $(Q)/views_budget
+BUDGET_VIEWS = $(QB)/quarter_slow.lib $(QB)/quarter_fast.lib $(QB)/quarter_typ.lib
+# The setup margin covers what the flow's timing leaves out against flat timing
+# at maximum RC: the wire resistance scaled by 1.12 (run 073: 0.041 ns past the
+# budget where the ECO at the sign-off's capacitance saw none).
+BUDGET_VIEW_OPTIONS = --skip rst_n --skip ring_rst_n --hop ring_out=ring_in --real-late scan_out --setup-margin 0.15
+
+$(QB)/quarter_%.lib: $(QV)/quarter_%.lib $(QV)/quarter.lef flow/budget_view.py flow/budget_record.py \
+                     constraints/quarter_func.sdc constraints/correlator_func.sdc
+	@mkdir -p $(QB)
+	python3 flow/budget_view.py --lib $(QV)/quarter_$*.lib --corner $* --view-log $(QV)/$*.log \
+	  --sdc constraints/quarter_func.sdc --top-sdc constraints/correlator_func.sdc $(BUDGET_VIEW_OPTIONS) \
+	  --output $@ > $(QB)/$*.log 2>&1 || { cat $(QB)/$*.log; exit 1; }
+	@grep "^BUDGET VIEW" $(QB)/$*.log
+
+budget-views: $(BUDGET_VIEWS)
+
 # Hand-off netlist and constraints of the ECO layout; its SPEF of each corner
 # is the one its view was written from
 $(QV)/quarter.v: $(Q)/eco.def flow/quarter/handoff.tcl constraints/quarter_func.sdc | $(QUARTER_VIEWS)
@@ -347,7 +368,7 @@ $(C)/synth/synth.v: $(C)/stamps/synth
 
 synth-correlator: $(C)/synth/synth.v
 
-$(C)/stamps/floorplan: $(C)/synth/synth.v $(QUARTER_VIEWS) $(CORRELATOR_FLOW) $(SHARED_FLOW) FORCE
+$(C)/stamps/floorplan: $(C)/synth/synth.v $(QUARTER_VIEWS) $(BUDGET_VIEWS) $(CORRELATOR_FLOW) $(SHARED_FLOW) FORCE
 	$(stamp)
 
 $(C)/floorplan.def: $(C)/stamps/floorplan
@@ -377,9 +398,9 @@ CORRELATOR_ROUTE       = flow/correlator/route_layers.tcl $(CORRELATOR_LATE_TCL)
 CORRELATOR_REPORT_VARS = ODB=$(CR)/3_6_place_repair_timing.odb SDC=constraints/correlator_func.sdc LEVEL=correlator \
                          PLACE_LOG=$(C)/logs/ihp-sg13g2/correlator/base/3_3_place_gp.log \
                          STAGE=place REPORT_DIR=$(C)/reports \
-                         BLOCK_SLOW_LIBS=$(QV)/quarter_slow.lib BLOCK_FAST_LIBS=$(QV)/quarter_fast.lib
+                         BLOCK_SLOW_LIBS=$(QB)/quarter_slow.lib BLOCK_FAST_LIBS=$(QB)/quarter_fast.lib
 CORRELATOR_CHECK_VARS  = ODB=$(CR)/3_6_place_repair_timing.odb SDC=constraints/correlator_func.sdc LEVEL=correlator \
-                         MACRO_COUNT=5 BLOCK_SLOW_LIBS=$(QV)/quarter_slow.lib
+                         MACRO_COUNT=5 BLOCK_SLOW_LIBS=$(QB)/quarter_slow.lib
 
 place-correlator: $(C)/place.def
 
@@ -387,9 +408,9 @@ place-correlator: $(C)/place.def
 # Correlator from the clock tree to the GDS
 # ----------------------------------------------------------------------
 CORRELATOR_LATE        = flow/correlator/route.mk $(LATE_FLOW) flow/correlator/parasitics.tcl \
-                         constraints/correlator_func.sdc constraints/correlator_flow.sdc $(QUARTER_VIEWS)
+                         constraints/correlator_func.sdc constraints/correlator_flow.sdc $(QUARTER_VIEWS) $(BUDGET_VIEWS)
 CORRELATOR_STAGE_VARS  = SDC=constraints/correlator_func.sdc LEVEL=correlator REPORT_DIR=$(C)/reports RC_SCRIPT=flow/correlator/parasitics.tcl \
-                         BLOCK_SLOW_LIBS=$(QV)/quarter_slow.lib BLOCK_FAST_LIBS=$(QV)/quarter_fast.lib
+                         BLOCK_SLOW_LIBS=$(QB)/quarter_slow.lib BLOCK_FAST_LIBS=$(QB)/quarter_fast.lib
 CORRELATOR_ROUTE_LOGS    = $(C)/logs/ihp-sg13g2/correlator/base
 CORRELATOR_ROUTE_REPORTS = $(C)/reports/ihp-sg13g2/correlator/base
 
@@ -455,7 +476,7 @@ $(C)/eco.def: $(C)/stamps/eco
 	rm -rf $(CE) && mkdir -p $(CE)
 	$(call layout_script,flow/correlator/eco.tcl,$(C)/reports/eco.log,ODB=$(CR)/6_final.odb SDC=constraints/correlator_func.sdc \
 	  ECO_DIR=$(CE) ECO_REPORT=$(C)/reports/eco.txt ECO_CAP_SCALE=$(ECO_CAP_SCALE) RC_SCRIPT=flow/correlator/parasitics.tcl \
-	  BLOCK_SLOW_LIBS=$(QV)/quarter_slow.lib)
+	  BLOCK_SLOW_LIBS=$(QB)/quarter_slow.lib)
 	@grep "^ECO" $(C)/reports/eco.log
 	cp $(CR)/6_final.sdc $(CE)/6_1_fill.sdc
 	cp $(CR)/6_final.sdc $(CE)/6_final.sdc

@@ -10,6 +10,10 @@ export NUM_CORES       = 8
 
 HOOKS = flow/correlator
 VIEWS = build/quarter/views
+# The flow times the quarters with their views held to the port budgets, so
+# that placement and repair keep the top's share of each quarter port path
+# within the quarter's budget; the top's sign-off reads the real views
+BUDGET_VIEWS = build/quarter/views_budget
 
 # ----------------------------------------------------------------------
 # Netlist, constraints and corners
@@ -20,9 +24,9 @@ export SDC_FILE            = constraints/correlator_flow.sdc
 SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
 export ADDITIONAL_LEFS      = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(SRAM).lef $(VIEWS)/quarter.lef
 export ADDITIONAL_GDS       = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/$(SRAM).gds
-export ADDITIONAL_SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/$(SRAM)_slow_1p08V_125C.lib $(VIEWS)/quarter_slow.lib
-export ADDITIONAL_FAST_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/$(SRAM)_fast_1p32V_m55C.lib $(VIEWS)/quarter_fast.lib
-export ADDITIONAL_TYP_LIBS  = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/$(SRAM)_typ_1p20V_25C.lib $(VIEWS)/quarter_typ.lib
+export ADDITIONAL_SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/$(SRAM)_slow_1p08V_125C.lib $(BUDGET_VIEWS)/quarter_slow.lib
+export ADDITIONAL_FAST_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/$(SRAM)_fast_1p32V_m55C.lib $(BUDGET_VIEWS)/quarter_fast.lib
+export ADDITIONAL_TYP_LIBS  = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/$(SRAM)_typ_1p20V_25C.lib $(BUDGET_VIEWS)/quarter_typ.lib
 export CORNERS              = slow fast
 
 # ----------------------------------------------------------------------
@@ -50,7 +54,7 @@ export MAX_ROUTING_LAYER = TopMetal1
 # Placement
 # ----------------------------------------------------------------------
 export PRE_GLOBAL_PLACE_TCL   = $(HOOKS)/place.tcl
-export POST_GLOBAL_PLACE_TCL  = flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(HOOKS)/post_global_place.tcl
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
