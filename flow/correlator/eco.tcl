@@ -76,11 +76,31 @@ note [format "before: %d pins over their capacitance limit, setup WNS %.3f ns" \
     [llength $before] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 
 set target_ns $::env(ECO_SETUP_TARGET)
+# Flat timing counts the top's port delays from the mean clock arrival over
+# every register, the quarters' included, which lay 0.11 to 0.17 ns before the
+# top's own mean on run 074, where stub_lane[30] then missed flat by 0.069 ns
+# behind an inv_1 that the ECO's own timing had passed. Paths to the top's
+# output ports are therefore taken up to 0.25 ns.
+set port_target_ns 0.25
 proc setup_ends {limit} {
     sta::find_timing_paths -path_delay max -slack_max $limit \
         -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack
 }
-if {[llength $before] == 0 && [llength [setup_ends $target_ns]] == 0} {
+
+# Endpoints under their target, each with its target: every endpoint under
+# the general one, and the top's output ports under theirs
+proc eco_ends {target port_target} {
+    set ends {}
+    foreach path_end [setup_ends [expr {max($target, $port_target)}]] {
+        set pin [[$path_end path] pin]
+        set limit [expr {[$pin is_top_level_port] ? $port_target : $target}]
+        if {[sta::time_sta_ui [$path_end slack]] < $limit} {
+            lappend ends [list [get_full_name $pin] [$pin is_top_level_port] $limit]
+        }
+    }
+    return $ends
+}
+if {[llength $before] == 0 && [llength [eco_ends $target_ns $port_target_ns]] == 0} {
     write_db $result_dir/6_1_fill.odb
     close $report
     exit 0
@@ -172,11 +192,11 @@ proc best_size {inst end_pin} {
 dict for {name cell} $chosen_cells {
     replace_cell [get_cells $name] [get_lib_cells */$cell]
 }
-foreach path_end [setup_ends $target_ns] {
-    set endpoint [get_full_name [[$path_end path] pin]]
-    set end_pin  [get_pins $endpoint]
+foreach end [eco_ends $target_ns $port_target_ns] {
+    lassign $end endpoint is_port limit
+    set end_pin [expr {$is_port ? [get_ports $endpoint] : [get_pins $endpoint]}]
     for {set step 0} {$step < 6} {incr step} {
-        if {[get_property $end_pin slack_max] >= $target_ns} break
+        if {[get_property $end_pin slack_max] >= $limit} break
         set worst [lindex [sta::find_timing_paths -to $end_pin -path_delay max] 0]
         set best {}
         set best_gain 0.005
@@ -184,6 +204,8 @@ foreach path_end [setup_ends $target_ns] {
             if {[$pin is_top_level_port] || ![$pin is_driver]} continue
             set inst [$pin instance]
             if {[get_property $inst is_macro] || [get_property $inst is_memory]} continue
+            # The port buffers are held as they are
+            if {[[$block findInst [get_full_name $inst]] isDoNotTouch]} continue
             set trial [best_size $inst $end_pin]
             if {[llength $trial] && [lindex $trial 0] > $best_gain} {
                 set best_gain [lindex $trial 0]

@@ -3,4 +3,5 @@
 # ----------------------------------------------------------------------
 
 source flow/correlator/clock_balance.tcl
+source flow/correlator/launch_balance.tcl
 source flow/post_cts.tcl
