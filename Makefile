@@ -292,8 +292,16 @@ BUDGET_VIEWS = $(QB)/quarter_slow.lib $(QB)/quarter_fast.lib $(QB)/quarter_typ.l
 # budget where the ECO at the sign-off's capacitance saw none).
 BUDGET_VIEW_OPTIONS = --skip rst_n --skip ring_rst_n --hop ring_out=ring_in --real-late scan_out --setup-margin 0.15
 
+# The options are kept in a file of their own, rewritten only when they change,
+# so that a changed option rebuilds the views (runs 074 and 075 ran on views
+# written before the setup margin was added here)
+$(QB)/options: FORCE
+	@mkdir -p $(QB)
+	@echo "$(BUDGET_VIEW_OPTIONS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "budget view options renewed"; fi
+
 $(QB)/quarter_%.lib: $(QV)/quarter_%.lib $(QV)/quarter.lef flow/budget_view.py flow/budget_record.py \
-                     constraints/quarter_func.sdc constraints/correlator_func.sdc
+                     constraints/quarter_func.sdc constraints/correlator_func.sdc $(QB)/options
 	@mkdir -p $(QB)
 	python3 flow/budget_view.py --lib $(QV)/quarter_$*.lib --corner $* --view-log $(QV)/$*.log \
 	  --sdc constraints/quarter_func.sdc --top-sdc constraints/correlator_func.sdc $(BUDGET_VIEW_OPTIONS) \
@@ -468,13 +476,13 @@ gds-correlator: $(C)/final.gds
 # ----------------------------------------------------------------------
 CE = $(C)/results/ihp-sg13g2/correlator/eco
 
-$(C)/stamps/eco: $(C)/final.gds flow/correlator/eco.tcl flow/quarter/eco.mk $(CORRELATOR_ROUTE) FORCE
+$(C)/stamps/eco: $(C)/final.gds flow/correlator/eco.tcl flow/quarter/eco.mk $(CORRELATOR_ROUTE) constraints/correlator_flow.sdc FORCE
 	$(stamp)
 
 # The final report and GDS run as the stock flow's steps on an own variant
 $(C)/eco.def: $(C)/stamps/eco
 	rm -rf $(CE) && mkdir -p $(CE)
-	$(call layout_script,flow/correlator/eco.tcl,$(C)/reports/eco.log,ODB=$(CR)/6_final.odb SDC=constraints/correlator_func.sdc \
+	$(call layout_script,flow/correlator/eco.tcl,$(C)/reports/eco.log,ODB=$(CR)/6_final.odb SDC=constraints/correlator_flow.sdc \
 	  ECO_DIR=$(CE) ECO_REPORT=$(C)/reports/eco.txt ECO_CAP_SCALE=$(ECO_CAP_SCALE) RC_SCRIPT=flow/correlator/parasitics.tcl \
 	  BLOCK_SLOW_LIBS=$(QB)/quarter_slow.lib)
 	@grep "^ECO" $(C)/reports/eco.log

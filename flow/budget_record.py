@@ -716,6 +716,10 @@ def write_record(args, reports, delays, shift_delays, rebudget, sources, revisio
         the minimum. A negative margin lies outside the budget, and fails the run. The resets' share is their
         arrival at the quarter pin, against the top's 8.333 ns less the quarter's own bound. The scan outputs'
         setup share is not given: they end at the top's lockup latches, which borrow (section 8).""")]
+    out += [paragraph("""The top's own flow holds these budgets since release 1.1: its placement, clock tree
+        repair, global route and ECO time the quarters with views whose checks are the tighter of the real
+        view's and the budget's (``flow/budget_view.py``), while the top's sign-off and this flat run use the
+        real views.""")]
     margins = budget_margins(reports, instances, delays, shift_delays)
     rows = []
     for (mode, group), entry in margins.items():

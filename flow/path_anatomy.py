@@ -215,8 +215,9 @@ def main():
             continue
         master, x, y, orient = places[inst]
         xy = (x / units, y / units) if x is not None else None
+        # Manhattan distance from the driver of the stage before
         step = ""
-        if xy and previous_xy and point["fanout"] is None:
+        if xy and previous_xy and point["fanout"] is not None:
             step = f"{abs(xy[0] - previous_xy[0]) + abs(xy[1] - previous_xy[1]):.0f}"
         wire = ""
         if point["fanout"] is not None:
@@ -240,8 +241,8 @@ def main():
     if pin_arrival is None:
         print(f"ANATOMY FAIL: {args.label}: the path does not reach {args.instance}")
         return 1
-    print(f"ANATOMY {args.label}: arrival at the {args.instance} pin {pin_arrival:.3f} ns, "
-          f"share {pin_arrival - mean:.3f} ns")
+    print(f"ANATOMY {args.label}: arrival at the output of the last driver in the top {pin_arrival:.3f} ns, "
+          f"{pin_arrival - mean:.3f} ns after the mean (the share adds the wire to the pin)")
     return 0
 
 

@@ -2,6 +2,11 @@
 # eco.tcl    Capacitance and setup ECO on the routed top
 # ----------------------------------------------------------------------
 
+# Timed with the flow's constraints (constraints/correlator_flow.sdc), so that
+# the ECO holds the top's reset trunks to the quarter pins within their 3.2 ns
+# bound too: on run 077 rst_n reached u_quarter_0 at 3.39 ns in the flow and
+# 3.94 ns flat, against the 3.633 ns that the quarter's own bound leaves.
+
 set cap_scale   $::env(ECO_CAP_SCALE)
 set result_dir  $::env(ECO_DIR)
 set report_file $::env(ECO_REPORT)
@@ -256,10 +261,16 @@ dict for {name cell} $chosen_cells {
     replace_cell [get_cells $name] [get_lib_cells */$cell]
 }
 
-# Only the resized cells may move
+# Only the resized cells may move. The database escapes the brackets of a
+# name that are not a bus index, the timer does not (run 077: a resized
+# u_broadcast.write_address_launch[5] was locked and overlapped its neighbour)
+set chosen_plain [dict create]
+dict for {name cell} $chosen_cells {
+    dict set chosen_plain [string map {\\ {}} $name] $cell
+}
 set locked {}
 foreach inst [$block getInsts] {
-    if {[dict exists $chosen_cells [$inst getName]]} continue
+    if {[dict exists $chosen_plain [string map {\\ {}} [$inst getName]]]} continue
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
@@ -272,7 +283,7 @@ foreach inst $locked {
 check_placement -verbose
 
 set touched 0
-dict for {name cell} $chosen_cells {
+dict for {name cell} $chosen_plain {
     foreach iterm [[$block findInst $name] getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial]} continue

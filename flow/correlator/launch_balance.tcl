@@ -20,6 +20,12 @@ set launch_entries {
     u_broadcast.phase_launch[1]$_DFF_PP0_/CLK
 }
 set launch_levels 8
+# A moved entry draws a longer clock wire from a node higher up: the sign-off
+# bounds clock slew at 150 ps (typical corner), which run 076 found broken at
+# both phase_launch registers (300 ps). A place up the tree is taken only if
+# every clock pin that it feeds keeps its slew within 150 ps here, at the slow
+# corner.
+set launch_slew_limit 0.150
 
 set block [ord::get_db_block]
 
@@ -89,6 +95,19 @@ proc mean_of {pins} {
     expr {$total / [llength $pins]}
 }
 
+# Largest clock slew over the pins, timed as mean_of left them
+proc worst_slew {pins} {
+    set worst 0.0
+    foreach pin $pins {
+        set slew [get_property [get_pins $pin] slew_max]
+        if {$slew eq "" || [string match *INF $slew]} {
+            error "Launch balance: no slew at $pin"
+        }
+        set worst [expr {max($worst, $slew)}]
+    }
+    return $worst
+}
+
 # Nets up the entry's branch with the polarity of its own, nearest first
 proc launch_candidates {net levels} {
     set candidates {}
@@ -130,14 +149,16 @@ foreach entry $launch_entries {
     set before [mean_of $registers]
     set best_net $home
     set best_mean $before
+    set clock_pins [concat [list $entry] $registers]
     foreach net [launch_candidates $home $launch_levels] {
         $iterm disconnect
         $iterm connect $net
         set trial [mean_of $registers]
+        set slew [worst_slew $clock_pins]
         $iterm disconnect
         $iterm connect $home
-        # Nearest the target without going before it
-        if {$trial >= $target && $trial < $best_mean} {
+        # Nearest the target without going before it, with the slew kept
+        if {$trial >= $target && $trial < $best_mean && $slew <= $launch_slew_limit} {
             set best_net $net
             set best_mean $trial
         }
@@ -147,8 +168,9 @@ foreach entry $launch_entries {
         $iterm connect $best_net
         incr moved
     }
-    puts [format "Launch balance: %s (%d registers) %.3f -> %.3f ns, net %s" $entry [llength $registers] \
-        $before $best_mean [$best_net getName]]
+    mean_of $registers
+    puts [format "Launch balance: %s (%d registers) %.3f -> %.3f ns, net %s, clock slew %.3f ns" $entry \
+        [llength $registers] $before $best_mean [$best_net getName] [worst_slew $clock_pins]]
 }
 estimate_parasitics -placement
 puts "Launch balance: $moved clock entries moved up the tree"
