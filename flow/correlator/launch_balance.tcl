@@ -139,6 +139,7 @@ set target [quarter_mean $block $quarter_insertion]
 estimate_parasitics -placement
 puts [format "Launch balance: mean arrival at the quarters' registers %.3f ns" $target]
 set moved 0
+set homes {}
 foreach entry $launch_entries {
     set iterm [$block findITerm $entry]
     if {$iterm eq "NULL"} {
@@ -166,11 +167,46 @@ foreach entry $launch_entries {
     if {$best_net ne $home} {
         $iterm disconnect
         $iterm connect $best_net
+        lappend homes [$home getName]
         incr moved
     }
     mean_of $registers
     puts [format "Launch balance: %s (%d registers) %.3f -> %.3f ns, net %s, clock slew %.3f ns" $entry \
         [llength $registers] $before $best_mean [$best_net getName] [worst_slew $clock_pins]]
 }
+# A tree buffer whose every sink moved away drives nothing: it goes, and so
+# does each buffer above it that is left so (runs 075 and 078 kept
+# clkbuf_leaf_49_clk with an empty net, which flat timing found without
+# parasitics)
+proc sinks_of {net} {
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+set removed 0
+foreach home [lsort -unique $homes] {
+    set net [$block findNet $home]
+    while {$net ne "NULL" && [sinks_of $net] == 0} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} break
+        set master [[$driver getMaster] getName]
+        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} break
+        set above [[$driver findITerm A] getNet]
+        puts "Launch balance: [$driver getName] ($master) drives nothing now and goes"
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        incr removed
+        set net $above
+    }
+}
 estimate_parasitics -placement
-puts "Launch balance: $moved clock entries moved up the tree"
+puts "Launch balance: $moved clock entries moved up the tree, $removed tree cells left without sinks removed"
