@@ -1,19 +1,19 @@
 name,figure,value
 correlator,bench_l1_rate_khz,750
 correlator,bench_stub_latency_cycles,18
-correlator,cell_area_um2,408313
+correlator,cell_area_um2,426651
 correlator,core_area_um2,1.32451e+07
 correlator,die_area_um2,1.32451e+07
 correlator,excepted_endpoints,7816
 correlator,exceptions,16
-correlator,hold_slack_ns,0.089183
+correlator,hold_slack_ns,0.071975
 correlator,max_delays_ns,8.333
 correlator,period_ns,8.333
-correlator,power_mw,83.9693
+correlator,power_mw,84.1796
 correlator,setup_slack_ns,0
 correlator,synth_cells,11386
 correlator,timed_endpoints,28528
-correlator,wire_length_um,5.50227e+06
+correlator,wire_length_um,5.50971e+06
 quarter,bench_l1_rate_khz,750
 quarter,bench_stub_latency_cycles,18
 quarter,cell_area_um2,459072
