@@ -173,11 +173,12 @@ C3     medium    The top's global-route gate let     Straps' via stacks two cuts
                  ``u_quarter_2``'s pin cluster at    the repaired netlist is routed
                  the top, beside ``hit[208]`` in     once more in full.
                  the quarter.
-C4     low       The stricter antenna check, which   Run once on the final top       ``make antenna-strict``,
-                 counts a diode only where a metal   GDS: 0 markers in 31 rules      ``make
-                 at or below the checked layer       (run 060). The boundary         antenna-strict-fault``
-                 joins it, was never run on the      diodes stand 41 um or more
-                 top.                                from the quarter pins; open.
+C4     low       The stricter antenna check, which   Run on the final top GDS of     ``make antenna-strict``,
+                 counts a diode only where a metal   each release: 0 markers in 31   ``make
+                 at or below the checked layer       rules (runs 060 and 082). The   antenna-strict-fault``
+                 joins it, was never run on the      boundary diodes stand 41 um or
+                 top.                                more from the quarter pins;
+                                                     open.
 C5     low       Finding T2 had no test.             Case ``reply_reset`` (see T2).  ``reply_reset``
 C6     medium    The hit paths had the smallest      The hits' minimum budget is     budget record, sections
                  flat hold slack (+0.039 ns) while   the measured top share at the   8 and 10
@@ -190,15 +191,27 @@ C7     high      Flat timing of the shift mode       Both levels count the reset
                  for itself, and the input delay     bounds its trunks at 3.2 ns.
                  counted it from the mean clock
                  arrival (3.7 ns).
-C8     medium    On the rebuilt top the top's share  Open. The top's flow and        budget record, section 9
-                 of ``crossing_phase`` and           sign-off time its paths to the  (``BUDGET OVER`` lines of
-                 ``l1_write_address`` to             quarters against the view,      ``make flat-timing``)
-                 ``u_quarter_0`` is 0.80 and 0.41    whose checks follow the
-                 ns over the rebudgeted maximum,     quarter's registers and not
-                 with the flat slack positive.       its budget. A bound in the
-                                                     top's flow made its repair
-                                                     worse (run 063) and was
-                                                     dropped.
+C8     medium    On release 1.0's top the top's      Fixed in release 1.1, in the    ``make flat-timing``: fails
+                 share lay outside the quarter's     top's flow                      on release 1.0's layouts
+                 budget in six places with flat      (``runs/009_release_1_1.rst``,  (run 069), passes on run
+                 slack positive: ``crossing_phase``  run 070 for the causes). The    078's (run 080); budget
+                 and ``l1_write_address`` to         flow times the quarters with    record, section 9
+                 ``u_quarter_0`` 0.80 and 0.41 ns    views held to the budgets
+                 over, ``scan_in[8]`` at             (``flow/budget_view.py``); the
+                 ``u_quarter_0`` and                 lockup latches stand beside
+                 ``u_quarter_1`` 0.93 and 0.09 ns    the pins they feed; the
+                 over, the hold side of              broadcast launch registers'
+                 ``ring_out`` at ``u_quarter_1``     clock entries move up the tree
+                 and ``ring_in`` at                  to the quarters' mean; the ECO
+                 ``u_quarter_3`` 0.087 and 0.005 ns  takes the top's ports to 0.25
+                 under. Causes: broadcast repeater   ns and holds the reset trunks'
+                 chains 0.7 to 0.9 ns slower and     bound. Smallest margin +0.057
+                 their launch clock 0.1 to 0.2 ns    ns.
+                 later, which nothing held to the
+                 budget; a lockup latch 2.3 mm
+                 from its pin without repeaters; a
+                 ring hop with 0.28 ns less delay
+                 and a quarter clock 0.08 ns later.
 T5     low       A core reset that starts inside     None in the frozen RTL. The     open; ``reply_reset``
                  the reply window and ends before    outcome of a reset that lasts   does not place such a
                  the ``ring_clk`` edge that takes    past that edge is given in      reset

@@ -19,11 +19,14 @@ east edge, and the south edge faces the bias block with no signals. The
 process is IHP SG13G2 and the core clock runs at 120 MHz.
 
 Every figure below names the run or report it comes from. The layouts are
-those of run 057 (quarter) and run 060 (top), both built on the rebudgeted
-constraints. Runs 058 and 061 are the whole sign-off of each level on them,
-and run 062 times them flat and writes the budget record. The port budgets
-are those of the one rebudget, made in run 043 on the earlier layouts of
-runs 024 and 034.
+those of run 057 (quarter) and, since release 1.1, run 082 (top), both built
+on the rebudgeted constraints. Runs 058 and 083 are the whole sign-off of
+each level on them, and run 084 times them flat and writes the budget
+record. The port budgets are those of the one rebudget, made in run 043 on
+the earlier layouts of runs 024 and 034. Release 1.1 changed only the top's
+flow, so that the top holds those budgets (section 6.4); where a figure below
+still names run 060, release 1.0's top, it is one that the floorplan, pins,
+grids and keep-outs fix and that run 082 keeps unchanged.
 
 2 Hand-off package
 ==================
@@ -226,29 +229,31 @@ tree from its pin. The two clocks are asynchronous to each other.
 ----------------------------
 
 The following table gives the mean clock arrival at the registers, in ns,
-from the clock report of run 062 (``make clock-report``) on the layouts of
-runs 057 and 060. The quarter row is the quarter alone, counted from its own
+from the clock report of run 084 (``make clock-report``) on the layouts of
+runs 057 and 082. The quarter row is the quarter alone, counted from its own
 clock pin. The other rows count from the top's clock port.
 
 ================  =========  =========  ==============  ==============
 Scope             clk slow   clk fast   ring_clk slow   ring_clk fast
 ================  =========  =========  ==============  ==============
 quarter alone     1.368      0.573      0.528           0.215
-top registers     3.733      1.651      2.514           1.158
-``u_quarter_0``   3.627      1.655      2.598           1.241
-``u_quarter_1``   3.550      1.617      2.600           1.241
-``u_quarter_2``   3.659      1.615      2.684           1.255
-``u_quarter_3``   3.589      1.612      2.668           1.240
+top registers     4.507      1.934      2.954           1.299
+``u_quarter_0``   4.388      1.898      3.064           1.395
+``u_quarter_1``   4.346      1.894      3.067           1.399
+``u_quarter_2``   4.355      1.895      3.060           1.326
+``u_quarter_3``   4.323      1.881      3.043           1.357
 ================  =========  =========  ==============  ==============
 
-The top's trunk to a quarter pin is therefore about 2.2 ns on ``clk`` and
-2.1 ns on ``ring_clk`` at the slow corner, and 1.0 to 1.1 ns at the fast
-one. The spread of the four placements' means is 0.109 ns (slow) and
-0.043 ns (fast) on ``clk``, and 0.085 ns (slow) and 0.015 ns (fast) on
-``ring_clk``, within the report's own limit of 0.150 ns. The ``ring_clk``
-spread was 0.161 ns at the slow corner on the top of run 034, until delay
-cells were put in front of the early quarter pins after the tree
-(``flow/correlator/clock_balance.tcl``).
+The top's trunk to a quarter pin is therefore about 3.0 ns on ``clk`` and
+2.5 ns on ``ring_clk`` at the slow corner, and 1.1 to 1.3 ns at the fast
+one; on release 1.0's top (run 062) it was about 2.2 and 2.1 ns at slow.
+The spread of the four placements' means is 0.065 ns (slow) and 0.017 ns
+(fast) on ``clk``, and 0.024 ns (slow) and 0.072 ns (fast) on ``ring_clk``,
+within the report's own limit of 0.150 ns. The ``ring_clk`` spread was
+0.161 ns at the slow corner on the top of run 034, until delay cells were
+put in front of the early quarter pins after the tree
+(``flow/correlator/clock_balance.tcl``). The broadcast launch registers'
+clock entries sit higher up the tree since release 1.1 (section 6.4).
 
 The next table gives the skew over the port registers, in ns, from the same
 report, against 0.5 ns on ``clk`` and 3 ns on ``ring_clk``.
@@ -257,18 +262,18 @@ report, against 0.5 ns on ``clk`` and 3 ns on ``ring_clk``.
 Scope             clk slow   clk fast   ring_clk slow   ring_clk fast
 ================  =========  =========  ==============  ==============
 quarter           0.157      0.104      0.005           0.005
-top               0.150      0.068      0.063           0.033
+top               0.217      0.088      0.037           0.025
 ================  =========  =========  ==============  ==============
 
 The quarter's own sign-off (run 058) reports a clock latency of 1.349 ns,
 a skew of 0.146 ns and a port-register skew of 0.074 ns on ``clk`` and
-0.003 ns on ``ring_clk`` at the slow corner. The top's sign-off (run 061)
-reports a port-register skew of 0.073 ns on ``clk`` and 0.041 ns on
-``ring_clk`` at the slow corner.
+0.003 ns on ``ring_clk`` at the slow corner. The top's sign-off (run 083)
+reports a clock latency of 4.321 ns, a skew of 0.268 ns and a port-register
+skew of 0.154 ns at the slow corner.
 
 The quarter's slow timing view gives a minimum period of 8.314 ns at its
 ``clk`` pin (run 057). The top's sign-off checks it against the 8.333 ns
-period with 0.019 ns to spare (run 061).
+period with 0.019 ns to spare (runs 061 and 083).
 
 5.3 Reference of the port budgets
 ---------------------------------
@@ -361,9 +366,12 @@ ECO shift     0.07   0.02   arrival moved at a pin by the routed top's ECO
 The parts were sized on the layouts of run 043. On those of run 062 the
 largest difference on the 20 correlation endpoints is 77 ps, with flat
 timing giving the smaller setup slack, and the top's trunk to the quarter
-pins is about 2.2 ns at the slow corner (section 5.2), whose 5% is 0.11 ns.
-The bands were kept as they are, since the budgets come from the one
-rebudget of section 6.1.
+pins is about 2.2 ns at the slow corner, whose 5% is 0.11 ns. On those of
+run 084 the difference is 109 ps and the trunk about 3.0 ns (section 5.2),
+whose 5% is 0.15 ns. The bands were kept as they are, since the budgets come
+from the one rebudget of section 6.1; flat timing, which carries the
+derates and its own extraction, is the check that the top keeps within them
+(section 6.3).
 
 6.3 Budget record
 -----------------
@@ -382,65 +390,96 @@ against the budget beside the rebudget of section 6.1. ``runs/rebudget.csv``
 holds the rebudget itself: the first budgets, the top share of each group
 in each placement, the new budgets and their basis.
 
-The record in the repository is that of run 062, made on the layouts of
-runs 057 and 060. Flat timing passes in every placement, in both modes, for
-setup at the slow corner and for hold at the fast and slow corners. The
-following table gives its worst slack by kind of endpoint and level in the
-functional mode, in ns. The four quarters give the same figures. A dash
-means that the record finds no endpoint of that kind within 2 ns.
+The record in the repository is that of run 084, made on the layouts of
+runs 057 and 082. Flat timing passes in every placement, in both modes, for
+setup at the slow corner and for hold at the fast and slow corners, and the
+top's share lies within the quarter's budget in every group and placement,
+in both modes. Since release 1.1 ``make flat-timing`` fails where a share
+lies outside the budget: setup at slow against the maximum, hold at fast
+and at slow against the minimum. It failed so on release 1.0's layouts
+(run 069). The following table gives the worst slack by kind of endpoint and
+level in the functional mode, in ns. The four quarters give the same
+figures. A dash means that the record finds no endpoint of that kind within
+2 ns.
 
 =================  ============  ==========  =========  =========
 Level              Endpoint      Setup slow  Hold fast  Hold slow
 =================  ============  ==========  =========  =========
-top                flip-flop     +0.055      +0.081     +0.302
-top                lockup latch  +0.000      +0.294     +0.834
-top                memory        -           +0.115     +0.268
-top                output port   +0.048      +0.174     +0.526
+top                flip-flop     +0.138      +0.043     +0.219
+top                lockup latch  +0.000      +0.667     +1.597
+top                memory        -           +0.114     +0.340
+top                output port   +0.353      +0.178     +0.636
 each quarter       flip-flop     +0.031      +0.096     +0.353
 each quarter       memory        -           +0.046     +0.289
 =================  ============  ==========  =========  =========
 
-The one endpoint at 0.000 ns is the exit lockup latch ``scan_lockup_4_exit``,
-which borrows what its input path from ``u_quarter_0`` needs and counts as
-met. The paths that the exit latches launch keep at least +1.890 ns in the
-functional mode. In shift mode the worst flat slack is +1.113 ns, on the
-recovery from ``rst_n`` in ``u_quarter_0``, and the worst hold +0.046 ns.
+The endpoints at 0.000 ns are exit lockup latches, which borrow what their
+input paths from the quarters need and count as met. In shift mode the
+worst flat slack is +0.875 ns, on the recovery from ``rst_n``, and the worst
+hold +0.043 ns.
 
 The next table gives, for each functional port group, the largest setup
-share and the smallest hold share of the top now, and the worst flat slack
-through the group's pins, in ns, with the placement of each (run 062).
+share and the smallest hold share of the top, and the worst flat slack
+through the group's pins, in ns, with the placement of each (run 084).
 
 ========================================  ===========  =============  =============  ============  ============
 Ports                                     Budget       Largest setup  Smallest hold  Flat setup    Flat hold
                                           max / min    share          share          slack, slow   slack, fast
 ========================================  ===========  =============  =============  ============  ============
-``hit``                                   5.75/-0.15   5.499 (q3)     -0.009 (q0)    +1.069 (q1)   +0.252 (q0)
-``hit_west``, ``hit_east``                5.70/-0.05   5.459 (q1)     0.015 (q0)     +1.244 (q1)   +0.196 (q1)
-``strip``                                 7.15/0.00    7.002 (q0)     0.148 (q3)     +0.445 (q0)   +0.270 (q3)
-``crossing_phase``                        6.15/0.05    6.949 (q0)     0.239 (q3)     +0.364 (q0)   +0.446 (q3)
-``l1_write_address``                      6.15/0.00    6.564 (q0)     0.172 (q3)     +0.469 (q0)   +0.403 (q3)
-``l1_read``, ``l1_read_address``          6.85/0.00    5.758 (q0)     0.168 (q3)     +1.594 (q0)   +0.351 (q3)
+``hit``                                   5.75/-0.15   5.255 (q3)     -0.011 (q0)    +1.194 (q3)   +0.209 (q0)
+``hit_west``, ``hit_east``                5.70/-0.05   5.163 (q2)     0.004 (q0)     +1.603 (q2)   +0.118 (q2)
+``strip``                                 7.15/0.00    6.701 (q0)     0.082 (q3)     +0.685 (q0)   +0.207 (q3)
+``crossing_phase``                        6.15/0.05    4.676 (q0)     0.157 (q3)     +2.585 (q0)   +0.386 (q3)
+``l1_write_address``                      6.15/0.00    5.705 (q0)     0.132 (q3)     +1.475 (q0)   +0.373 (q3)
+``l1_read``, ``l1_read_address``          6.85/0.00    5.198 (q0)     0.098 (q3)     +2.240 (q0)   +0.280 (q3)
 ``quarter_index``                         5.50/0.00    no path        no path        no path       no path
-``stub`` (out)                            6.00/0.05    5.796 (q0)     0.081 (q2)     +0.663 (q0)   +0.299 (q2)
-``l1_data``, ``l1_valid`` (out)           6.70/0.00    6.692 (q0)     0.089 (q3)     +0.621 (q0)   +0.236 (q3)
-``ring_in``                               4.95/0.30    4.549 (q1)     0.295 (q3)     +92.837 (q1)  +0.571 (q3)
-``ring_out`` (out)                        10.65/0.80   7.956 (q0)     0.713 (q1)     +90.738 (q0)  +0.863 (q1)
-``scan_in[7:0]``                          6.25/0.05    5.685 (q1)     0.241 (q3)     +0.999 (q3)   +0.412 (q3)
-``scan_out[7:0]`` (out)                   5.50/0.00    latch          0.229 (q2)     +0.000 (q0)   +0.504 (q2)
-``scan_in[8]``                            51.40/0.30   52.325 (q0)    0.520 (q3)     +46.658 (q0)  +0.635 (q3)
-``scan_out[8]`` (out)                     30.00/0.00   latch          0.111 (q1)     +42.847 (q0)  +0.294 (q1)
+``stub`` (out)                            6.00/0.05    4.660 (q0)     0.419 (q2)     +1.415 (q0)   +0.654 (q2)
+``l1_data``, ``l1_valid`` (out)           6.70/0.00    5.327 (q0)     0.333 (q2)     +1.549 (q0)   +0.435 (q2)
+``ring_in``                               4.95/0.30    4.541 (q1)     0.928 (q3)     +93.159 (q1)  +1.180 (q1)
+``ring_out`` (out)                        10.65/0.80   7.886 (q0)     1.035 (q3)     +90.476 (q0)  +1.180 (q2)
+``scan_in[7:0]``                          6.25/0.05    5.204 (q0)     0.116 (q3)     +1.554 (q0)   +0.215 (q3)
+``scan_out[7:0]`` (out)                   5.50/0.00    latch          0.379 (q3)     +0.000 (q0)   +0.667 (q1)
+``scan_in[8]``                            51.40/0.30   50.757 (q1)    0.584 (q3)     +48.417 (q1)  +0.666 (q3)
+``scan_out[8]`` (out)                     30.00/0.00   latch          0.583 (q1)     +44.711 (q0)  +0.793 (q1)
 ========================================  ===========  =============  =============  ============  ============
 
-In five groups the top's share now lies outside the quarter's budget. The
-setup share exceeds the maximum for ``crossing_phase`` (by 0.799 ns) and
-``l1_write_address`` (by 0.414 ns) at ``u_quarter_0``, and for
-``scan_in[8]`` at ``u_quarter_0`` and ``u_quarter_1`` (by 0.925 and
-0.093 ns, on the 100 ns ``ring_clk``). The hold share falls below the
-minimum for ``ring_out`` at ``u_quarter_1`` (by 0.087 ns) and for
-``ring_in`` at ``u_quarter_3`` (by 0.005 ns). The quarter's own sign-off
-therefore does not cover those pins in those placements. Flat timing passes
-there, because the quarter's paths from those pins have slack beyond their
-budgets, and it is the check that covers them.
+The smallest margin to the budget is +0.054 ns, the hold share of
+``hit_west`` and ``hit_east`` at ``u_quarter_0`` and ``u_quarter_2``; the
+smallest setup margin is +0.409 ns, ``ring_in`` at ``u_quarter_1``. Section
+9 of the record gives every share with its margin, in both modes.
+
+6.4 The top's flow and the budgets
+----------------------------------
+
+Since release 1.1 the top's own flow holds the top to the quarter's budgets;
+release 1.0's top had let six shares drift outside them while flat timing
+passed (design review C8, ``runs/009_release_1_1.rst``). The quarter and its
+budgets are unchanged.
+
+- Placement, the repair behind the clock tree, global route and the ECO time
+  the quarters with views held to the budgets (``flow/budget_view.py``,
+  ``build/quarter/views_budget/``). Each check of such a view is the tighter
+  of the real view's and the budget's, counted from the mean clock arrival
+  at the quarter's registers, with a 0.15 ns setup margin. The ring outputs,
+  which feed the next quarter's ring inputs through the top alone, keep
+  their real times, and the ring inputs' hold constraint takes what the
+  outputs' hold budget needs across the hop; the scan outputs, which end at
+  the top's lockup latches, keep their late times. The top's sign-off and
+  flat timing use the real views.
+- The 27 lockup latches between the quarters stand beside the quarter scan
+  inputs they feed (``flow/correlator/post_global_place.tcl``).
+- The broadcast launch registers' clock entries, the clock pins of the two
+  clock gates ahead of them and of the three ungated ones, move up their
+  branch of the tree to the net that brings their mean arrival nearest the
+  quarters' mean without going before it, within 150 ps of clock slew
+  (``flow/correlator/launch_balance.tcl``).
+- The ECO on the routed top times with the flow's constraints, so that it
+  holds the reset trunks' 3.2 ns bound, and takes paths to the top's output
+  ports to 0.25 ns of slack, since flat timing counts the port delays from
+  the mean over every register, the quarters' included.
+
+An integrator who rebuilds the top keeps these, or holds the shares to the
+budget by other means; ``make flat-timing`` shows whether they hold.
 
 7 Resets and modes
 ==================
@@ -473,10 +512,12 @@ bounds its part from its own pin at 4.70 ns for ``rst_n`` and 4.80 ns for
 run 043 (3.396 and 3.332 ns, both at ``u_quarter_0``) and the 0.20 ns setup
 guard band. The top's flow holds its trunks to the quarter pins within
 3.2 ns (``constraints/correlator_flow.sdc``), below the shares of run 043,
-so that the rebuilt top leaves margin under the quarter's bound. On the top
-of run 060 the share is at most 2.857 ns for ``rst_n`` and 2.213 ns for
-``ring_rst_n``, both at ``u_quarter_0``, and flat timing of the shift mode
-leaves +1.113 ns on the recovery from ``rst_n`` there (run 062).
+so that the rebuilt top leaves margin under the quarter's bound; since
+release 1.1 the top's ECO holds that bound too. On the top of run 082 the
+share is at most 3.022 ns for ``rst_n`` and 2.667 ns for ``ring_rst_n``,
+both at ``u_quarter_0``, within the 3.633 and 3.533 ns that the quarter's
+bounds leave, and flat timing of the shift mode leaves +0.875 ns on the
+recovery from ``rst_n`` (run 084).
 
 ``scan_en`` and ``test_mode`` reach every quarter from the top's pins. Each
 mode's constraints hold them by case analysis, and they carry no budget.
@@ -535,11 +576,10 @@ half the period (21.838 ns at most in run 043), against 12.183 ns at
 The top's own shift constraints give its scan ports 10 ns. In shift mode
 the quarter's sign-off reports +0.512 ns at the slow corner, on a recovery
 path from ``rst_n``, and +0.020 ns of hold at the fast one (run 058). The
-top's sign-off reports +1.937 ns at slow, also a recovery path from
-``rst_n``, and +0.089 ns of hold at fast (run 061). The
-scan shift simulation passes all nine chains of both levels on the netlists
-of runs 057 and 060, and fails on chain 3 alone of a quarter copy with that
-chain cut (``make scan-shift-fault``).
+top's sign-off reports +2.068 ns at slow, and +0.072 ns of hold at fast
+(run 083). The scan shift simulation passes all nine chains of both levels
+on the netlists of runs 057 and 082 (run 086), and fails on chain 3 alone of
+a quarter copy with that chain cut (``make scan-shift-fault``).
 
 9 Power
 =======
@@ -616,11 +656,11 @@ quarter through its abstract. The top therefore places an antenna diode
   the top's rows.
 - Beside every top-level gate input that a quarter output drives.
 
-Clock and supply nets get none. The top of run 060 holds 3,165 such diodes
-and 115 that the router's antenna repair added, 3,280 ``sg13g2_antennanp``
-in all. The quarter's abstract of run 057 carries the antenna gate area of
+Clock and supply nets get none. The top of run 082 holds 3,165 such diodes
+and 120 that the router's antenna repair added, 3,285 ``sg13g2_antennanp``
+in all (run 060: 3,165 and 115). The quarter's abstract of run 057 carries the antenna gate area of
 its 662 input pins and the diffusion area of its 146 outputs. The top's
-whole sign-off (run 061) passed its antenna check.
+whole sign-off (runs 061 and 083) passed its antenna check.
 
 The kit's antenna deck made stricter, so that a diode counts for a layer
 only where that layer or one below joins it to the gate (``make
@@ -628,7 +668,7 @@ antenna-strict``), found no marker in any of its 31 rules on the merged GDS
 of run 060, as on that of run 034.
 
 The diodes at the quarter inputs do not stand where this step puts them.
-In run 060 no diode lies below y = 510.30 um, the first row above the
+In runs 060 and 082 no diode lies below y = 510.30 um, the first row above the
 40 um band over the north edges (section 3.2), while the edges are at
 y = 469.14 um. Each of these diodes therefore stands at least 41 um from its
 pin (46 um at the median), and the router may join it to the net on any
@@ -641,27 +681,26 @@ the diodes where they are.
 =============
 
 After the one rebudget the quarter signs off (run 058, SIGNOFF PASS with 29
-checks), the top signs off with the quarter's views (run 061, SIGNOFF PASS
-with 30 checks), and flat timing passes in all four placements in both modes
-(run 062). The following are open, or were not run:
+checks; release run 081), the top of release 1.1 signs off with the
+quarter's views (run 083, SIGNOFF PASS with 30 checks), flat timing passes
+in all four placements in both modes, and the top's share lies within the
+quarter's budget everywhere (run 084). The following are open, or were not
+run:
 
-- In six places of five port groups the top's share now lies outside the
-  quarter's budget (section 6.3; finding C8 of the design review). Flat timing covers those pins, and the quarter's own
-  sign-off does not.
 - Finding T5 of the design review stays open in the frozen RTL. A core reset
   that starts inside the reply window and ends before the ``ring_clk`` edge
   that takes the reply can still tear the status. A minimum ``rst_n`` low
   time or a change of the reply registers would close it.
-- The top's sign-off leaves out the kit's extra rule decks (run 061). ``make
-  min-area`` checks their rules M3.d and M4.d over the merged GDS of run 060
-  with the quarter's own GDS in place, and passes. The other extra rules
+- The top's sign-off leaves out the kit's extra rule decks (runs 061 and
+  083). ``make min-area`` checks their rules M3.d and M4.d over the merged
+  GDS of run 082 with the quarter's own GDS in place, and passes (run 086). The other extra rules
   have not been run on the top. The quarter's own sign-off runs them all.
 - The antenna diodes at the quarter inputs stand 41 um or more from their
-  pins (section 10). ``make antenna-strict`` took about an hour on run 060
-  and is not one of the steps of ``make signoff``.
+  pins (section 10). ``make antenna-strict`` took about an hour and is not
+  one of the steps of ``make signoff``.
 - The top's sign-off times each quarter through its timing views, not flat,
   does not see the clock crossings inside the quarters, and checks DRC and
-  LVS with the quarters and the SRAMs as black boxes. Run 062 is therefore
+  LVS with the quarters and the SRAMs as black boxes. Run 084 is therefore
   the only timing across both levels, and the quarter's own run 058 the only
   crossing, DRC and LVS check inside it. The SRAMs are checked inside by
   neither run.
@@ -673,6 +712,6 @@ with 30 checks), and flat timing passes in all four placements in both modes
   leaves out glitches.
 - Mutants survive the testbench at both levels. In run 058 one of 30
   survives (survivor 8, a clock inverted at a clock gate), which differs
-  only in results that specification section 6.5 leaves free. In run 061
+  only in results that specification section 6.5 leaves free. In runs 061 and 083
   one of 30 and two of the 20 control mutants survive (survivors 3, 91 and
   95), which are equivalent at the ports (``runs/007_first_pass.rst``).

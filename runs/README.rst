@@ -90,12 +90,31 @@ Run    Level       S       Stage      WNS ns  TNS ns  Hold    Overflow  DRC  Cel
 066    correlator  6       release    0.000   0       +0.089  -         0    22,980     0.463  SIGNOFF PASS (31 checks)               
 067    both        6       release    +0.042  0       +0.020  0         0    -          -      clean checkout, make signoff 87 min    
 068    both        6       rebuild    +0.042  0       +0.020  0         0    -          -      replaced machine, make signoff 78 min  
+069    flat        6       flat       -0.000  0       +0.046  -         -    -          -      gate fails on release 1.0: 12 places
+070    both        6       flat       -       -       -       -         -    -          -      runs 024 and 034 rebuilt, diagnosis
+071    correlator  6       grt        -23.31  -69.55  -       1         -    -          -      budget views; latches in series, stopped
+072    correlator  6       grt        -0.234  -0.234  +0.032  1         -    -          -      scan outputs keep late times
+073    correlator  6       eco        -0.000  0       +0.019  1 (grt)   0    -          0.464  past the gate; l1_write 0.041 over
+074    correlator  6       grt        -0.091  -       +0.031  0         -    -          -      launch balance; stub_lane[30] flat miss
+075    correlator  6       eco        -0.000  0       +0.021  0         0    23,280     0.464  ECO on ports; flat and gate pass
+076    correlator  6       sign-off   0.000   0       +0.069  -         0    -          0.464  SIGNOFF FAIL: clocks (300 ps slew)
+077    correlator  6       grt        -0.000  0       +0.029  0         -    23,276     0.464  slew-bound balance; reset 0.31 over
+078    correlator  6       eco        -0.000  0       +0.043  0         0    23,316     0.464  ECO with flow constraints; gate passes
+079    correlator  6       sign-off   0.000   0       +0.092  -         0    23,316     0.464  SIGNOFF PASS (30 checks), superseded
+080    flat        6       flat       -       -       -       -         -    -          -      stopped: buffer without sinks
+081    quarter     6       release    +0.042  0       +0.020  -         0    29,350     0.545  SIGNOFF PASS (31 checks), rebuilt
+082    correlator  6       eco        -0.000  0       +0.030  0         0    23,289     0.464  empty tree buffer removed
+083    correlator  6       sign-off   0.000   0       +0.072  -         0    23,289     0.464  SIGNOFF PASS (30 checks), levels
+084    flat        6       flat       -0.000  0       +0.043  -         -    -          -      flat and budget pass, margin +0.054
 =====  ==========  ======  =========  ======  ======  ======  ========  ===  =========  =====  ========================================
 
 Cells of a placed run count every instance but fill and taps. Run 002 had
 -0.834 to -1.666 ns over three seeds. Runs 013 to 041 are recorded in
-``007_first_pass.rst``, runs 042 to 068 in ``008_closure.rst``. The WNS of
-an ``eco`` row is the ECO's own timing at the sign-off's slow-corner
+``007_first_pass.rst``, runs 042 to 068 in ``008_closure.rst``, runs 069 to
+086 in ``009_release_1_1.rst``. From run 071 on, the top's flow rows time
+the quarters with their views held to the port budgets
+(``009_release_1_1.rst``), so their WNS is the slack against the budget. The
+WNS of an ``eco`` row is the ECO's own timing at the sign-off's slow-corner
 capacitance; the other flow rows use the flow's extraction. The placed and
 global-route WNS of -0.000 ns at the top is the exit lockup latches
 borrowing. A flat row gives setup at the slow corner and hold at the fast
