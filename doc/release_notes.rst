@@ -1,6 +1,124 @@
 .. ===========================================================================
-.. release_notes.rst : release 1.0 of the stub correlator
+.. release_notes.rst : releases of the stub correlator
 .. ===========================================================================
+
+###############################
+Stub correlator: release notes
+###############################
+
+===================================
+Stub correlator: release 1.1
+===================================
+
+1 What changed and why
+======================
+
+Release 1.1 has one job: the top holds the quarter's port budgets in every
+placement (design review C8). On release 1.0's top the top's share of six
+quarter port paths lay outside the quarter's budget while flat timing
+passed: ``crossing_phase`` and ``l1_write_address`` to ``u_quarter_0`` 0.80
+and 0.41 ns over the maximum, ``scan_in[8]`` at ``u_quarter_0`` and
+``u_quarter_1`` 0.93 and 0.09 ns over, and the hold side of ``ring_out`` at
+``u_quarter_1`` and ``ring_in`` at ``u_quarter_3`` 0.087 and 0.005 ns
+under. A later quarter ECO that used the margin behind those pins would
+have failed in the top while the quarter's own sign-off passed.
+
+The causes, from release 1.0's top against the layouts of the rebudget,
+rebuilt byte for byte for the purpose (run 070, ``runs/009_release_1_1.rst``):
+the broadcast repeater chains to ``u_quarter_0`` took 0.7 to 0.9 ns longer,
+with smaller inverters, and their launch clock came 0.1 to 0.2 ns later,
+since the top's flow timed those paths against the quarter's real view,
+which asked for less than the budget; the ring chain's lockup latch stood
+2.3 mm from ``u_quarter_0``'s pin and drove the wire itself; a ring hop
+between quarters lost 0.28 ns of delay, and ``u_quarter_3``'s ring clock
+came 0.08 ns later. Release 1.0's attempt at a bound in the flow (run 063)
+had replaced the view's check at the pin and counted the clock latency
+twice.
+
+What changed, all in the top's flow and checks:
+
+- ``make flat-timing`` fails where the top's share lies outside the budget,
+  setup at slow against the maximum and hold at fast and slow against the
+  minimum, in both modes, and the budget record gives every share with its
+  margin. On release 1.0's layouts it fails at the six places in each mode
+  (run 069).
+- The top's flow times the quarters with their views held to the budgets
+  (``flow/budget_view.py``): each budgeted check is the tighter of the real
+  view's and the budget's, with a 0.15 ns setup margin. The top's sign-off
+  and flat timing keep the real views.
+- The 27 scan lockup latches between the quarters stand beside the pins
+  they feed.
+- The broadcast launch registers' clock entries move up the tree to the
+  quarters' mean arrival, within the sign-off's clock slew, and a tree
+  buffer left without sinks goes.
+- The top's ECO takes paths to its output ports to 0.25 ns of slack, and
+  times with the flow's constraints, so that it holds the reset trunks'
+  bound.
+
+Unchanged: the port budgets (``constraints/quarter_func.sdc``,
+``constraints/quarter_shift.sdc``, ``runs/rebudget.csv``), the quarter's
+layout of run 057 (DEF SHA-256 ``02de4d9cb4096ac1``) with its views,
+``handoff/`` and its sign-off, the RTL, the testbench and its cases, and the
+stub latency of 18 cycles. Release 1.0 stays buildable from commit
+``c44cc50``, and its notes follow below as they were.
+
+The design, flow and constraints of release 1.1 are those of commit
+``c4e2123``; the commits after it change only documents and run records.
+From a clean checkout of that commit with an empty ``build/``, ``make
+signoff`` rebuilt every result in 5,870 s (98 minutes; layout steps at 8
+threads, sign-off runs at 12 workers, on 15 cores, with a CI run sharing the
+machine for its last 14 minutes) and ended with every step passing, both
+layouts byte for byte as runs 057 and 082 (DEF SHA-256 ``02de4d9cb4096ac1``
+and ``374205d93d253066``), and ``make handoff`` then built the package of
+release 1.0's list, with the new top's GDS and netlist, in 3 s (run 086). In
+that checkout, outside the project's folder, the sign-off's ``lock`` check
+had nothing to compare and was not applicable; it passed in runs 081, 083
+and 085.
+
+2 Figures at release
+====================
+
+The following table gives the main figures of the release and the run that
+gave each.
+
+==================================  =============================  =========
+Figure                              Value                          Run
+==================================  =============================  =========
+Quarter sign-off (release)          SIGNOFF PASS, 31 checks        081
+Top sign-off (release)              SIGNOFF PASS, 31 checks        085
+Top whole sign-off                  SIGNOFF PASS, 30 checks        083
+Top setup / hold slack              0.000 (latches), +0.150        083
+                                    flip-flops / +0.072 ns
+Flat timing, 4 placements           passes, both modes             084
+Top share of quarter port paths     within the budget everywhere,  084
+                                    smallest margin +0.054 ns
+Top static IR drop                  0.316%                         083
+Top power (workload)                84.2 mW                        083
+Clock spread of the placements      0.065 ns ``clk``, 0.024 ns     084
+                                    ``ring_clk``
+Strict antenna check, top           0 markers in 31 rules          082
+Quarter figures                     as in release 1.0              058, 081
+==================================  =============================  =========
+
+3 Still open
+============
+
+- Design review T5: a core reset that starts inside the ring reply window
+  and ends before the ``ring_clk`` edge that takes the reply can still tear
+  the reply's status. The frozen RTL does not close it.
+- The top's boundary antenna diodes stand 41 um or more from the quarter
+  pins they serve.
+- The smallest margins to the budget are on the hold side of the hits from
+  the top's ports (+0.054 to +0.071 ns for ``hit_west`` and ``hit_east``);
+  the smallest setup margin is +0.409 ns (``ring_in`` at ``u_quarter_1``).
+- The launch balance moves clock entries on the routed estimate of the
+  clock tree; routed and extracted, the launch clock still comes 0.25 ns
+  after ``u_quarter_0``'s mean (run 078), which the budget absorbs.
+- Four mutants survive the testbench: three are equivalent at the ports, and
+  one differs only in results that specification section 6.5 leaves free.
+- Not run: the kit's extra rule decks on the top (``make min-area`` checks
+  their minimum-area rules over the merged GDS), density checks at both
+  levels, and the inside of the SRAMs.
 
 ===================================
 Stub correlator: release 1.0

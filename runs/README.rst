@@ -106,6 +106,8 @@ Run    Level       S       Stage      WNS ns  TNS ns  Hold    Overflow  DRC  Cel
 082    correlator  6       eco        -0.000  0       +0.030  0         0    23,289     0.464  empty tree buffer removed
 083    correlator  6       sign-off   0.000   0       +0.072  -         0    23,289     0.464  SIGNOFF PASS (30 checks), levels
 084    flat        6       flat       -0.000  0       +0.043  -         -    -          -      flat and budget pass, margin +0.054
+085    correlator  6       release    0.000   0       +0.072  -         0    23,289     0.464  SIGNOFF PASS (31 checks)
+086    both        6       release    +0.042  0       +0.020  0         0    -          -      clean checkout, make signoff 98 min
 =====  ==========  ======  =========  ======  ======  ======  ========  ===  =========  =====  ========================================
 
 Cells of a placed run count every instance but fill and taps. Run 002 had
