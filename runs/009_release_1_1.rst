@@ -540,6 +540,9 @@ The clock report (``make clock-report``, run 084) passes every limit of its
 own: the spread of the four placements' mean insertion is 0.065 ns on
 ``clk`` and 0.024 ns on ``ring_clk`` at the slow corner.
 
+The routed picture of run 082's top, drawn by ``make pictures``, is
+``doc/correlator_routed.png``, shown in the README.
+
 Release runs (runs 081 and 085)
 -------------------------------
 
