@@ -7,6 +7,8 @@ RESET_X_DIR     := build/reset_x
 RESET_X_LIMIT_S := 300
 RESET_X_RTL     ?= rtl
 RESET_X_OUT     ?= $(RESET_X_DIR)/good
+# Netlists in place of the RTL, the top first, for a check of a layout
+RESET_X_NETLISTS ?=
 
 RESET_X_SRAM_DIR = $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 RESET_X_MODELS   = $(RESET_X_SRAM_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
@@ -23,7 +25,11 @@ RESET_X_MODELS   = $(RESET_X_SRAM_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
 reset-x-check:
 	@command -v $(SIMULATOR) > /dev/null || { echo "RESET X CHECK FAIL: $(SIMULATOR) not found"; exit 1; }
 	@rm -rf $(RESET_X_OUT)/sources.f $(RESET_X_OUT)/sim.log && mkdir -p $(RESET_X_OUT)
+ifeq ($(RESET_X_NETLISTS),)
 	@sed 's|^rtl/|$(RESET_X_RTL)/|' rtl/correlator.f > $(RESET_X_OUT)/sources.f
+else
+	@printf "%s\n" $(RESET_X_NETLISTS) > $(RESET_X_OUT)/sources.f
+endif
 	@for file in $(RESET_X_MODELS) tests/reset_x_tb.sv $$(cat $(RESET_X_OUT)/sources.f); do \
 	  [ -f $$file ] || { echo "RESET X CHECK FAIL: $$file not found"; exit 1; }; \
 	done
