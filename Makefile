@@ -542,3 +542,5 @@ include tools/scan_shift.mk
 include tools/flat.mk
 include handoff.mk
 include antenna.mk
+include reply_window.mk
+include tools/reply_window_case.mk

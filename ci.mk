@@ -7,7 +7,7 @@ CI_OUT   := build/ci
 
 .PHONY: ci ci-model ci-function ci-early ci-reset
 
-ci: ci-model ci-function ci-flow ci-early ci-reset
+ci: ci-model ci-function ci-reply-window ci-flow ci-early ci-reset
 
 # ----------------------------------------------------------------------
 # Reference model and generated cases
@@ -21,6 +21,14 @@ ci-model:
 ci-function:
 	signoff run signoff/quarter.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/quarter_function
 	signoff run signoff/correlator.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/correlator_function
+
+# ----------------------------------------------------------------------
+# Function checks of the ECO reply_window at both levels
+# ----------------------------------------------------------------------
+.PHONY: ci-reply-window
+ci-reply-window: $(RW_TREE)/applied
+	signoff run signoff/quarter_reply_window.toml --only lock,design,bench -j $(CI_CORES) --out $(CI_OUT)/quarter_reply_window
+	signoff run signoff/correlator_reply_window.toml --only lock,design,bench -j $(CI_CORES) --out $(CI_OUT)/correlator_reply_window
 
 # ----------------------------------------------------------------------
 # Constraints and taps before routing, every level

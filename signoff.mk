@@ -9,11 +9,16 @@ SIGNOFF_SUMMARY := build/signoff_summary.txt
 
 # Every step runs even when one before it fails, so that one call gives every
 # verdict; the target fails at the end if any step did. The two whole sign-off
-# runs go one after the other.
-SIGNOFF_STEPS = signoff-quarter signoff-correlator \
+# runs go one after the other. They judge release 1.2, the ECO reply_window on
+# release 1.1's layouts; release 1.1's own configurations are run by
+# signoff-release-1.1 alone, since its layouts are rebuilt byte for byte.
+SIGNOFF_STEPS = signoff-quarter-reply-window signoff-correlator-reply-window \
                 floorplan-check-quarter floorplan-check-correlator floorplan-check-fault \
-                scan-shift-check scan-shift-fault flat-timing clock-report clock-report-fault \
-                reset-x-check reset-x-fault min-area min-area-fault pictures
+                reply-window-case reply-window-case-1.1 \
+                reply-window-scan-shift reply-window-scan-shift-fault reply-window-flat-timing \
+                reply-window-clock-report reply-window-clock-report-fault \
+                reply-window-reset-x reply-window-reset-x-layout reset-x-fault \
+                reply-window-min-area reply-window-min-area-fault reply-window-pictures
 
 signoff: signoff-layouts
 	@rm -f $(SIGNOFF_SUMMARY)
@@ -24,8 +29,10 @@ signoff: signoff-layouts
 	@cat $(SIGNOFF_SUMMARY)
 	@! grep -q " FAIL$$" $(SIGNOFF_SUMMARY)
 
-# Each level to its ECO layout and GDS, the quarter's views between them
-signoff-layouts: $(Q)/eco.def $(QUARTER_VIEWS) $(QV)/quarter.v views-plain $(C)/eco.def
+# Each level to its ECO layout and GDS, the quarter's views between them:
+# release 1.1's layouts first, then the ECO reply_window on them
+signoff-layouts: $(Q)/eco.def $(QUARTER_VIEWS) $(QV)/quarter.v views-plain $(C)/eco.def \
+                 $(RW_Q)/layout.def $(RW_QUARTER_VIEWS) $(RW_QV)/quarter.v reply-window-views-plain $(RW_C)/layout.def
 
 # An open item on the pending list still leaves the exit status at 0, and the
 # verdict line says so
@@ -34,6 +41,17 @@ signoff-quarter:
 
 signoff-correlator:
 	signoff run signoff/correlator.toml -j $(SIGNOFF_CORES) --record
+
+signoff-quarter-reply-window:
+	signoff run signoff/quarter_reply_window.toml -j $(SIGNOFF_CORES) --record
+
+signoff-correlator-reply-window:
+	signoff run signoff/correlator_reply_window.toml -j $(SIGNOFF_CORES) --record
+
+.PHONY: signoff-release-1.1 signoff-quarter-reply-window signoff-correlator-reply-window
+signoff-release-1.1: $(Q)/eco.def $(QUARTER_VIEWS) $(QV)/quarter.v views-plain $(C)/eco.def
+	$(MAKE) --no-print-directory signoff-quarter
+	$(MAKE) --no-print-directory signoff-correlator
 
 # ----------------------------------------------------------------------
 # Minimum metal area of the top with the quarter's own GDS in place

@@ -21,4 +21,7 @@ set arguments {}
 foreach option $options {
     lappend arguments -display_option $option
 }
+if {[info exists ::env(AREA)]} {
+    lappend arguments -area $::env(AREA)
+}
 save_image -width $::env(WIDTH) {*}$arguments $::env(PICTURE)
