@@ -26,7 +26,7 @@ ci-function:
 # Function checks of the ECO reply_window at both levels
 # ----------------------------------------------------------------------
 .PHONY: ci-reply-window
-ci-reply-window: $(RW_TREE)/applied
+ci-reply-window: reply-window-tree
 	signoff run signoff/quarter_reply_window.toml --only lock,design,bench -j $(CI_CORES) --out $(CI_OUT)/quarter_reply_window
 	signoff run signoff/correlator_reply_window.toml --only lock,design,bench -j $(CI_CORES) --out $(CI_OUT)/correlator_reply_window
 
