@@ -9,6 +9,8 @@ RESET_X_RTL     ?= rtl
 RESET_X_OUT     ?= $(RESET_X_DIR)/good
 # Netlists in place of the RTL, the top first, for a check of a layout
 RESET_X_NETLISTS ?=
+RESET_X_TB       ?= tests/reset_x_tb.sv
+RESET_X_DEFINES  ?=
 
 RESET_X_SRAM_DIR = $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 RESET_X_MODELS   = $(RESET_X_SRAM_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
@@ -30,12 +32,12 @@ ifeq ($(RESET_X_NETLISTS),)
 else
 	@printf "%s\n" $(RESET_X_NETLISTS) > $(RESET_X_OUT)/sources.f
 endif
-	@for file in $(RESET_X_MODELS) tests/reset_x_tb.sv $$(cat $(RESET_X_OUT)/sources.f); do \
+	@for file in $(RESET_X_MODELS) $(RESET_X_TB) $$(cat $(RESET_X_OUT)/sources.f); do \
 	  [ -f $$file ] || { echo "RESET X CHECK FAIL: $$file not found"; exit 1; }; \
 	done
 	@status=0; \
-	timeout $(RESET_X_LIMIT_S) $(SIMULATOR) sim --threads 4 --build-threads 4 -DFUNCTIONAL \
-	  -f $(RESET_X_OUT)/sources.f $(RESET_X_MODELS) tests/reset_x_tb.sv --top reset_x_tb --seed 1 \
+	timeout $(RESET_X_LIMIT_S) $(SIMULATOR) sim --threads 4 --build-threads 4 -DFUNCTIONAL $(RESET_X_DEFINES) \
+	  -f $(RESET_X_OUT)/sources.f $(RESET_X_MODELS) $(RESET_X_TB) --top reset_x_tb --seed 1 \
 	  > $(RESET_X_OUT)/sim.log 2>&1 || status=$$?; \
 	grep -E "^(GROUP|CLOCKS|RESET X CHECK)" $(RESET_X_OUT)/sim.log || true; \
 	if [ $$status -eq 124 ]; then \
