@@ -12,24 +12,25 @@ CORRELATOR_RUN ?= unnamed
 # ----------------------------------------------------------------------
 # Package contents, each as PACKAGE_PATH=SOURCE
 # ----------------------------------------------------------------------
+# Release 1.2: the layouts of the ECO reply_window (reply_window.mk)
 HANDOFF_QUARTER = \
-  quarter/quarter.def=$(Q)/eco.def \
-  quarter/quarter.odb=$(QE)/6_final.odb \
-  quarter/quarter.lef=$(QV)/quarter.lef \
-  quarter/quarter_slow.lib=$(QV)/quarter_slow.lib \
-  quarter/quarter_typ.lib=$(QV)/quarter_typ.lib \
-  quarter/quarter_fast.lib=$(QV)/quarter_fast.lib \
-  quarter/quarter.v=$(QV)/quarter.v \
-  quarter/quarter_slow.spef=$(QV)/quarter_slow.spef \
-  quarter/quarter_typ.spef=$(QV)/quarter_typ.spef \
-  quarter/quarter_fast.spef=$(QV)/quarter_fast.spef \
+  quarter/quarter.def=$(RW_Q)/layout.def \
+  quarter/quarter.odb=$(QRW)/6_final.odb \
+  quarter/quarter.lef=$(RW_QV)/quarter.lef \
+  quarter/quarter_slow.lib=$(RW_QV)/quarter_slow.lib \
+  quarter/quarter_typ.lib=$(RW_QV)/quarter_typ.lib \
+  quarter/quarter_fast.lib=$(RW_QV)/quarter_fast.lib \
+  quarter/quarter.v=$(RW_QV)/quarter.v \
+  quarter/quarter_slow.spef=$(RW_QV)/quarter_slow.spef \
+  quarter/quarter_typ.spef=$(RW_QV)/quarter_typ.spef \
+  quarter/quarter_fast.spef=$(RW_QV)/quarter_fast.spef \
   quarter/quarter_func.sdc=constraints/quarter_func.sdc \
   quarter/quarter_shift.sdc=constraints/quarter_shift.sdc \
-  quarter/quarter.sdc=$(QV)/quarter.sdc
+  quarter/quarter.sdc=$(RW_QV)/quarter.sdc
 
 HANDOFF_CORRELATOR = \
-  correlator/correlator.gds=$(C)/eco.gds \
-  correlator/correlator.v=$(C)/eco.v \
+  correlator/correlator.gds=$(RW_C)/layout.gds \
+  correlator/correlator.v=$(RW_C)/layout.v \
   correlator/correlator_func.sdc=constraints/correlator_func.sdc \
   correlator/correlator_shift.sdc=constraints/correlator_shift.sdc
 

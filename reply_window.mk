@@ -280,15 +280,16 @@ reply-window-handoff-views: $(RW_HANDOFF_PLAIN)
 # ----------------------------------------------------------------------
 RW_SCAN_SHIFT = SCAN_SHIFT_QUARTER=$(RW_Q)/layout.v SCAN_SHIFT_CORRELATOR=$(RW_C)/layout.v \
                 SCAN_SHIFT_OUT=build/scan_shift/reply_window
+RW_SIGNOFF_TOP_DIR ?= build/signoff/correlator_reply_window
 RW_FLAT       = FLAT=build/flat_reply_window FLAT_QUARTER_DEF=$(RW_Q)/layout.def FLAT_QUARTER_ODB=$(QRW)/6_final.odb \
                 FLAT_TOP_DEF=$(RW_C)/layout.def FLAT_TOP_ODB=$(CRW)/6_final.odb FLAT_QUARTER_LEF=$(RW_QV)/quarter.lef \
-                SIGNOFF_TOP_DIR=build/signoff/correlator_reply_window
+                SIGNOFF_TOP_DIR=$(RW_SIGNOFF_TOP_DIR)
 RW_MIN_AREA   = MIN_AREA_DIR=build/min_area/reply_window \
                 MIN_AREA_ARGS="--gds $(RW_C)/layout.gds --top correlator --macro quarter=$(RW_Q)/layout.gds \
                 --rule M3.d:30/0:0.144 --rule M4.d:50/0:0.144"
 
 .PHONY: reply-window-scan-shift reply-window-scan-shift-fault reply-window-flat-timing reply-window-clock-report \
-        reply-window-clock-report-fault reply-window-reset-x reply-window-reset-x-layout reply-window-min-area reply-window-min-area-fault \
+        reply-window-clock-report-fault reply-window-reset-x reply-window-reset-x-layout reply-window-reset-x-layout-fault reply-window-min-area reply-window-min-area-fault \
         reply-window-pictures
 
 reply-window-scan-shift: $(RW_Q)/layout.v $(RW_C)/layout.v
@@ -308,12 +309,34 @@ reply-window-clock-report-fault: $(RW_Q)/layout.def $(RW_C)/layout.def $(RW_QUAR
 
 # Four-state reset check of the patched RTL
 reply-window-reset-x: $(RW_TREE)/applied
-	$(MAKE) --no-print-directory reset-x-check RESET_X_RTL=$(RW_TREE)/rtl RESET_X_OUT=build/reset_x/reply_window
+	$(MAKE) --no-print-directory reset-x-check RESET_X_RTL=$(RW_TREE)/rtl RESET_X_TB=$(RW_TREE)/tests/reset_x_tb.sv \
+	  RESET_X_OUT=build/reset_x/reply_window
 
 # The same on the netlists of both ECO layouts
-reply-window-reset-x-layout: $(RW_C)/layout.v $(RW_Q)/layout.v
+reply-window-reset-x-layout: $(RW_C)/layout.v $(RW_Q)/layout.v $(RW_TREE)/applied
 	$(MAKE) --no-print-directory reset-x-check RESET_X_NETLISTS="$(RW_C)/layout.v $(RW_Q)/layout.v" \
-	  RESET_X_OUT=build/reset_x/reply_window_layout
+	  RESET_X_TB=$(RW_TREE)/tests/reset_x_tb.sv RESET_X_DEFINES=-DRESET_X_NETLIST RESET_X_OUT=build/reset_x/reply_window_layout
+
+# The same on a copy of the top's netlist whose ring_out registers lose their
+# reset: it passes only if the check fails on ring_out
+RW_RESET_X_FAULT = build/reset_x/reply_window_layout_fault
+
+reply-window-reset-x-layout-fault: $(RW_C)/layout.v $(RW_Q)/layout.v
+	@rm -rf $(RW_RESET_X_FAULT) && mkdir -p $(RW_RESET_X_FAULT)
+	awk '/^ *sg13g2_s?dfrbpq_[0-9]+ \\ring_out\[[0-7]\]/ { cut = 1 } \
+	     cut && /\.RESET_B\(/ { sub(/\.RESET_B\([^)]*\)/, ".RESET_B(1'"'"'b1)"); cut = 0; count++ } { print } \
+	     END { if (count != 8) exit 1 }' $(RW_C)/layout.v > $(RW_RESET_X_FAULT)/correlator.v \
+	  || { echo "RESET X FAULT FAIL: the eight ring_out registers not found"; exit 1; }
+	@status=0; \
+	$(MAKE) --no-print-directory reset-x-check RESET_X_NETLISTS="$(RW_RESET_X_FAULT)/correlator.v $(RW_Q)/layout.v" \
+	  RESET_X_TB=$(RW_TREE)/tests/reset_x_tb.sv RESET_X_DEFINES=-DRESET_X_NETLIST RESET_X_OUT=$(RW_RESET_X_FAULT) \
+	  > $(RW_RESET_X_FAULT)/check.log 2>&1 || status=$$?; \
+	grep -E "^(GROUP|RESET X)" $(RW_RESET_X_FAULT)/check.log; \
+	if [ $$status -ne 0 ] && grep -Eq "^GROUP ring_out .* x/z [1-9][0-9]* .*FAIL$$" $(RW_RESET_X_FAULT)/check.log; then \
+	  echo "RESET X FAULT PASS: the check fails on the netlist with ring_out without its reset"; \
+	else \
+	  echo "RESET X FAULT FAIL: the check did not fail on ring_out (exit $$status)"; exit 1; \
+	fi
 
 reply-window-min-area: $(RW_C)/layout.gds $(RW_Q)/layout.gds
 	$(MAKE) --no-print-directory min-area $(RW_MIN_AREA)

@@ -17,7 +17,7 @@ SIGNOFF_STEPS = signoff-quarter-reply-window signoff-correlator-reply-window \
                 reply-window-case reply-window-case-1.1 \
                 reply-window-scan-shift reply-window-scan-shift-fault reply-window-flat-timing \
                 reply-window-clock-report reply-window-clock-report-fault \
-                reply-window-reset-x reply-window-reset-x-layout reset-x-fault \
+                reply-window-reset-x reply-window-reset-x-layout reply-window-reset-x-layout-fault reset-x-fault \
                 reply-window-min-area reply-window-min-area-fault reply-window-pictures
 
 signoff: signoff-layouts

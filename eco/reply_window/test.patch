@@ -229,12 +229,13 @@
  
 --- a/tests/cases/reply_window.stim
 +++ b/tests/cases/reply_window.stim
-@@ -0,0 +1,286 @@
+@@ -0,0 +1,359 @@
 +# Written by hand, since the reference model has no reply timing around resets.
 +# Core resets around the ring_clk edge that takes a reply, at the top (hop 0),
-+# in u_quarter_0 (hop 4), in u_quarter_2 (hop 2) and once in u_quarter_3 (hop 1)
++# in u_quarter_0 (hop 4), in u_quarter_2 (hop 2) and once in u_quarter_3 (hop 1),
++# then resets ahead of the access and between two packets at hops 0 and 4
 +slots 6
-+end 8400
++end 10000
 +
 +# ring_clk is exactly 12 clk periods, so every ring_clk edge falls 1.25 ns
 +# after a falling clk edge, where C and P lines start the reset.
@@ -516,9 +517,108 @@
 +C 8225 2 2
 +W 8300
 +R 8300 r 1 45 03 01
++
++# ----------------------------------------------------------------------
++# Resets ahead of the access
++# ----------------------------------------------------------------------
++# The node enters ACCESS at E-4 and raises request at E-3. The ring side
++# acts on core_rst_n as sampled two ring_clk edges earlier, so a reset that
++# no edge from E-5 to E-2 samples is not seen there. A second packet queued
++# in the same crossing raises its request 204 cycles after the first, in
++# cycle 3n+270 at hop 0 and 3n+318 at hop 4.
++
++# Top, reset train between two reads. The pin falls 7.1 ns after the first
++# read is taken and is released for four cycles before each of E-5 and E-4
++# of the second read, and for good before its E-3. The synchronized reset
++# rises 5.4 ns before each of these edges and falls again after two clk
++# edges, so the ring side sees no reset and the core side's request
++# synchronizer never shows request low. The second read must not return the
++# first one's data with 0x01 (design review E1).
++W 8400
++R 8400 w 0 0a 0c 01
++W 8500
++R 8500 r 0 0a 0c 01
++R 8500 r 0 0b 01 01/02
++C 8534 1 141
++C 8582 2 8
++C 8586 2 8
++W 8700
++R 8700 r 0 0a f4 01
++
++# u_quarter_0, reset train between two reads
++W 8800
++R 8800 w 4 45 05 01
++W 8900
++R 8900 r 4 45 05 01
++R 8900 r 4 60 06 01/02
++C 8950 1 141
++C 8998 2 8
++C 9002 2 8
++W 9100
++R 9100 r 4 45 03 01
++
++# Top read, pulse with no request pending, reset released 22 ns before E-4.
++# Release 1.1 then raises a short acknowledge, E-4 samples it, and the ring
++# side takes the reply at E-2 while the core side loads it (design review
++# E7). The read gives the reset value, so the access came after the reset.
++W 9200
++R 9200 w 0 0a 0c 01
++W 9300
++R 9300 r 0 0a f4 01
++P 9316 2
++
++# u_quarter_0 read, pulse with no request pending, reset released 22 ns before E-4
++W 9400
++R 9400 w 4 45 05 01
++W 9500
++R 9500 r 4 45 03 01
++P 9532 2
++
++# Top write, pulse 9.6 ns before E-4. The ring side sees the reset at E-4
++# and ends the access with 0x02 at E-2, but the core side is out of reset
++# 97 ns before E-3 and makes the write, which interface section 5.1 keeps.
++W 9600
++R 9600 w 0 0a 33 02
++P 9617 2
++W 9700
++R 9700 r 0 0a 33 01
++
++# u_quarter_0 write, three cycles from 34.6 ns before E-4, kept with 0x02
++W 9800
++R 9800 w 4 45 06 02
++C 9832 2 3
++W 9900
++R 9900 r 4 45 06 01
 --- a/tests/cases/reply_window.exp
 +++ b/tests/cases/reply_window.exp
 @@ -0,0 +1,3 @@
 +# Written by hand, since the reference model has no reply timing around resets.
 +# No triggers, so no frames; the stub lanes are free.
 +frames 0
+--- a/tests/reset_x_tb.sv
++++ b/tests/reset_x_tb.sv
+@@ -133,6 +133,16 @@
+   int lane_edges;
+   int frame_edges;
+ 
++`ifdef RESET_X_NETLIST
++  // A layout netlist keeps the gate cells' names, not those of the gated nets
++  always @(posedge dut.\u_stub_merge.u_lane_gate.u_cell .GCLK) begin
++    if (checking && check_phase == "after release") lane_edges++;
++  end
++
++  always @(posedge dut.\u_l1_readout.u_derandomizer.u_control_gate.u_cell .GCLK) begin
++    if (checking && check_phase == "after release") frame_edges++;
++  end
++`else
+   always @(posedge dut.u_stub_merge.lane_clk) begin
+     if (checking && check_phase == "after release") lane_edges++;
+   end
+@@ -140,6 +150,7 @@
+   always @(posedge dut.u_l1_readout.u_derandomizer.control_clk) begin
+     if (checking && check_phase == "after release") frame_edges++;
+   end
++`endif
+ 
+   always @(posedge clk) begin
+     if (checking) sample_all();
