@@ -32,7 +32,7 @@ signoff: signoff-layouts
 # Each level to its ECO layout and GDS, the quarter's views between them:
 # release 1.1's layouts first, then the ECO reply_window on them
 signoff-layouts: $(Q)/eco.def $(QUARTER_VIEWS) $(QV)/quarter.v views-plain $(C)/eco.def \
-                 $(RW_Q)/layout.def $(RW_QUARTER_VIEWS) $(RW_QV)/quarter.v reply-window-views-plain $(RW_C)/layout.def
+                 reply-window-quarter reply-window-views-quarter reply-window-views-plain reply-window-correlator
 
 # An open item on the pending list still leaves the exit status at 0, and the
 # verdict line says so
