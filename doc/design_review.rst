@@ -12,7 +12,7 @@ Stub correlator: design review
 The plan was reviewed from the requirements and the plan alone, by working
 concrete cases through it. Each row gives the failing case, its severity,
 the fix now in the specification and the testbench run (``+case=NAME``) or
-flow run that covers it. Runs are listed in section 3.
+flow run that covers it. Runs are listed in section 6.
 
 =====  ========  ==================================  ==============================  =========================
 Id     Severity  Failing case                        Fix                             Covered by
@@ -212,17 +212,86 @@ C8     medium    On release 1.0's top the top's      Fixed in release 1.1, in th
                  from its pin without repeaters; a
                  ring hop with 0.28 ns less delay
                  and a quarter clock 0.08 ns later.
-T5     low       A core reset that starts inside     None in the frozen RTL. The     open; ``reply_reset``
-                 the reply window and ends before    outcome of a reset that lasts   does not place such a
-                 the ``ring_clk`` edge that takes    past that edge is given in      reset
-                 the reply lets the core side        the interface
-                 answer the still-high request       (section 5). A minimum
-                 again, 5.4 ns before that edge in   ``rst_n`` low time or a change
-                 one probe, so the status can still  of the reply registers would
-                 tear as in T2.                      close it.
+T5     low       A core reset that starts inside     Fixed in release 1.2 by the     ``reply_window``: fails on
+                 the reply window and ends before    ECO ``reply_window``: a flag    release 1.1's RTL (run
+                 the ``ring_clk`` edge that takes    that no reset clears keeps an   087), passes on the patched
+                 the reply lets the core side        answered request's reply        RTL and on both ECO
+                 answer the still-high request       through the reset until the     netlists (runs 094, 095);
+                 again, 5.4 ns before that edge in   request falls (specification    the window check in every
+                 one probe, so the status can still  section 6.2, interface          ring node
+                 tear as in T2.                      section 5.1).
 =====  ========  ==================================  ==============================  =========================
 
-5 Runs
+5 Review of the ECO reply_window
+================================
+
+The planned change of release 1.2 was reviewed from the requirements, the
+specification and the patch alone, by simulating the handshake of one node
+(ring side, core side and both reset synchronizers) at both levels with a
+core reset swept across an access: four access kinds, five reset lengths
+and 87 start times, 1,740 trials per level and tree, and targeted cases. The
+following rows give what it showed against the first form of the patch, in
+which the flag was cleared only while the core was out of reset, and the
+fix now in the patch. Rows E7 and E8 are faults of release 1.1 that the
+review found on the way.
+
+=====  ========  ==================================  ==============================  =========================
+Id     Severity  Failing case                        Fix                             Covered by
+=====  ========  ==================================  ==============================  =========================
+E1     medium    A train of core resets whose        A second ``request``            ``reply_window``: a train of
+                 releases each last two ``clk``      synchronizer without reset      resets between two reads at
+                 edges or less kept the flag set     clears the flag while the       hops 0 and 4; the first form
+                 across the gap between two          request is low, during a        of the patch returned the
+                 packets, so the second read         reset too                       first read's data there
+                 returned 0x01 with the first
+                 packet's data.
+E2     low       A core reset asserted within the    None. The assertion of the      open; needs gate-level
+                 setup and hold window of the        core reset is asynchronous, as  simulation with delays,
+                 ``clk`` edge that loads the reply   in release 1.1. A reset         which is not run
+                 can leave each reply bit and the    synchronized in its assertion
+                 flag at its old or its new value;   too would close it.
+                 with the flag set, nothing
+                 reloads the torn status. Shown
+                 only by forcing that state.
+E3     low       With the flag unknown at power-up,  Fixed with E1: the flag is      ``make reply-window-reset-x``
+                 status and read data stayed         known within two ``clk``        on the patched RTL and
+                 unknown after the first reset in    edges of power-up, the reset    ``reply-window-reset-x-layout``
+                 four-state simulation, where        in progress; the reply          on both ECO netlists (runs
+                 release 1.1 loaded 0x02.            registers stay unknown only     091, 099)
+                                                     until the first reply, which
+                                                     nothing takes before
+E4     medium    A reset that starts after the       Interface section 5.1 gives     ``reply_window``: writes
+                 reply is loaded and before the      this outcome (the reply loaded  with a reset after the
+                 ring side samples the               before the reset, a write       reply and a read-back of
+                 acknowledge now returns 0x01 for a  cleared by the reset), and      the reset value
+                 write that the reset then clears,   the status table of
+                 where the documents said 0x02.      specification section 6.1
+                                                     refers to it
+E5     low       A refused access that meets a       Interface section 5.1 names     ``reply_window``: the
+                 reset returns 0x03, which the       0x03 among the outcomes         register reads of the
+                 first wording of the outcome                                        case
+                 excluded.
+E6     medium    The test patch had no case when     Case ``reply_window`` and the   ``reply_window``
+                 the patch was reviewed.             window check (section 1 of
+                                                     ``runs/010_release_1_2.rst``)
+E7     low       After every core reset with no      Fixed in release 1.2: the       ``reply_window``: a reset
+                 request pending, release 1.1        core side answers a request     pulse with no request before
+                 raises a short ``acknowledge``.     after a reset only once the     reads at hops 0 and 4; the
+                 The ring side can take it as the    synchronizer without reset      window check fires on release
+                 answer to a request that it         shows it high                   1.1 (run 087)
+                 raises at that edge, and the reply
+                 then changes after the
+                 synchronized acknowledge, 60 ns
+                 before the edge that takes it.
+E8     low       A short core reset that covers the  None in the RTL: interface      ``reply_window``: writes at
+                 ``ring_clk`` edge before the        section 5.1 states that such a  hops 0 and 4 with such a
+                 node's access and ends more than    write stands. Software          reset, status 0x02 and the
+                 one ``clk`` cycle before it         rewrites the configuration      written value read back
+                 returns 0x02 for a write that the   after any core reset.
+                 core side made and kept.
+=====  ========  ==================================  ==============================  =========================
+
+6 Runs
 ======
 
 The testbench runs named above are the cases in tests/cases, generated by

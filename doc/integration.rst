@@ -18,9 +18,11 @@ constraints. The hits enter on the north edge, every other signal on the
 east edge, and the south edge faces the bias block with no signals. The
 process is IHP SG13G2 and the core clock runs at 120 MHz.
 
-Every figure below names the run or report it comes from. The layouts are
-those of run 057 (quarter) and, since release 1.1, run 082 (top), both built
-on the rebudgeted constraints. Runs 058 and 083 are the whole sign-off of
+Every figure below names the run or report it comes from. Release 1.2 is a
+functional ECO on the routed layouts of release 1.1 and changes nothing that
+this document gives at the ports, pins, outlines or budgets (section 12).
+The layouts of release 1.1 are those of run 057 (quarter) and run 082 (top),
+both built on the rebudgeted constraints. Runs 058 and 083 are the whole sign-off of
 each level on them, and run 084 times them flat and writes the budget
 record. The port budgets are those of the one rebudget, made in run 043 on
 the earlier layouts of runs 024 and 034. Release 1.1 changed only the top's
@@ -31,7 +33,8 @@ grids and keep-outs fix and that run 082 keeps unchanged.
 2 Hand-off package
 ==================
 
-``make handoff`` gathers the package after ``make signoff``. It builds
+``make handoff`` gathers the package of release 1.2, the layouts of the ECO
+``reply_window`` (section 12), after ``make signoff``. It builds
 nothing, checks that every input is present and not empty, and fails with
 the name of each one that is not. The run names go on make's command line::
 
@@ -79,7 +82,8 @@ from, so the two can be compared.
 ``make handoff-views`` copies the quarter's abstract, its three timing views
 and its written-out constraints (``handoff/quarter.sdc``) into the
 repository without the generator's banner line. The files there are those
-of run 057. The quarter's sign-off configuration lists them for its
+of run 057, release 1.1's. ``make reply-window-handoff-views`` does the same
+for the ECO quarter of release 1.2 into ``handoff/reply_window/``. The quarter's sign-off configuration lists them for its
 ``rebuilt`` check, which holds each one to the view just built.
 
 3 Placement
@@ -687,10 +691,11 @@ in all four placements in both modes, and the top's share lies within the
 quarter's budget everywhere (run 084). The following are open, or were not
 run:
 
-- Finding T5 of the design review stays open in the frozen RTL. A core reset
-  that starts inside the reply window and ends before the ``ring_clk`` edge
-  that takes the reply can still tear the status. A minimum ``rst_n`` low
-  time or a change of the reply registers would close it.
+- Finding T5 of the design review is open in release 1.1 and fixed in
+  release 1.2 (section 12). Finding E2, a core reset asserted within the
+  setup and hold window of the ``clk`` edge that loads a reply, is open in
+  both releases, and finding E8, a write that stands under status 0x02, is
+  the outcome that interface section 5.1 gives.
 - The top's sign-off leaves out the kit's extra rule decks (runs 061 and
   083). ``make min-area`` checks their rules M3.d and M4.d over the merged
   GDS of run 082 with the quarter's own GDS in place, and passes (run 086). The other extra rules
@@ -715,3 +720,39 @@ run:
   only in results that specification section 6.5 leaves free. In runs 061 and 083
   one of 30 and two of the 20 control mutants survive (survivors 3, 91 and
   95), which are equivalent at the ports (``runs/007_first_pass.rst``).
+
+12 Release 1.2
+==============
+
+Release 1.2 is the ECO ``reply_window`` on the routed layouts of release
+1.1: the register port of the ring (``register_port``, at hop 0 in the top
+and in each quarter) keeps the reply of an answered request through a core
+reset and answers after a reset only once a synchronizer without reset shows
+the request (specification section 6.2, interface section 5.1). Nothing at
+the ports changes. The following table gives what an integrator of release
+1.1 must take over.
+
+==============================  =================================================
+Item                            Release 1.2
+==============================  =================================================
+Ports, pins, pin order          unchanged; the ECO quarter's LEF equals release
+                                1.1's but for obstructions and antenna figures
+                                (``make reply-window-views-quarter`` compares
+                                them), and both ECO sign-offs keep ports, pins,
+                                pin order and outline frozen
+Outlines, placement, budgets    unchanged; no cell of release 1.1 moved
+Quarter timing views            rewritten from the ECO quarter; arcs at the
+                                ports differ from release 1.1's by up to
+                                0.16 ns at the slow corner, at the largest
+                                tabulated loads, from extraction
+Quarter netlist, SPEF, GDS      from the ECO quarter
+Top GDS and netlist             from the ECO top, with the ECO quarter merged
+Constraints                     unchanged (``constraints/``); the written-out
+                                quarter constraints name another reference
+                                register for the port budgets
+Behaviour at the ring           interface section 5.1
+==============================  =================================================
+
+The views of release 1.2 are in ``handoff/reply_window/`` and in the package
+of ``make handoff``.
+

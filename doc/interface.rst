@@ -222,13 +222,8 @@ Configuration write while data flows    applied at one ``clk`` edge; results of
 Shared mask column written unlike       a masked pixel in one quarter moves or
                                         loses the neighbor's clusters; software
                                         writes both copies alike
-Ring access during a core reset         status 0x02, nothing written
-Core reset during a ring access         status 0x02; the reset clears every
-                                        written value
-Core reset that starts after the ring   status 0x01 with the data loaded before
-side has synchronized the reply and     the reset, or 0x02; never another value
-lasts past the ``ring_clk`` edge that
-takes it
+Ring access during a core reset         status 0x02 (section 5.1)
+Core reset during a ring access         section 5.1
 Ring reset during a ring access         packet dropped without a reply; a write
                                         the core side had started completes
                                         whole, others never happen; read back
@@ -238,6 +233,55 @@ Second packet before the first returns  discarded by a node that holds a packet;
                                         the master must not send it
 Packet to hop 5 or more                 returns with done = 0
 ======================================  =========================================
+
+5.1 Core reset and a ring access
+--------------------------------
+
+A core reset can meet a ring access at any node, whatever its length and
+wherever it starts and ends against the ``ring_clk`` edges. The ring side
+synchronizes the core reset through two ``ring_clk`` stages, and the core
+side loads the reply (status and read data) at one ``clk`` edge, raises
+``acknowledge`` with it, and holds both until ``request`` falls. The ring
+side takes the reply at the ``ring_clk`` edge after the one at which its
+synchronized ``acknowledge`` is first high. The outcome in release 1.2 is
+given in the following table. In every case the status is 0x02, or the
+status that the core side loaded before the reset (0x01 with its read
+data, or 0x03), and never another value. A core reset asserted within the
+setup and hold window of the ``clk`` edge that loads the reply is left out,
+since it can leave each bit of the reply at its old or its new value in
+either release (design review E2).
+
+======================================  =========================================
+Core reset                              Outcome (release 1.2)
+======================================  =========================================
+Seen by the ring side at an edge        status 0x02, a read's data 0x00; the access
+while it waits for the reply, at or     is not made, except that a write which
+before the edge that would take it      the core side took after the reset had
+                                        already ended stands
+Not seen by the ring side, ended with   status 0x02 and no access, since the
+``request`` high and before the core    request was already high when the reset
+side loaded the reply                   ended
+Not seen by the ring side, started      the reply loaded before the reset: 0x01
+after the core side loaded the reply    with its data, or 0x03; a write that the
+                                        reply reports is cleared by the reset
+Any                                     the reply registers hold still from the
+                                        ring side's synchronized ``acknowledge``
+                                        to the edge that takes the reply
+======================================  =========================================
+
+Release 1.1 differs in two cases. A core reset that starts after the ring
+side has synchronized ``acknowledge`` and ends before the edge that takes
+the reply lets the core side answer the still-high request again and
+reload status 0x02 and read data 0x00, up to a few nanoseconds before that
+edge, so the taken status can tear (design review T5). After every core
+reset with no request pending, the core side of release 1.1 also raises a
+short ``acknowledge``, which the ring side can take as the answer to a
+request that it raises at the same time, and the reply then changes after
+the synchronized ``acknowledge`` (design review E7). Release 1.2 keeps the
+reply of an answered request through a core reset until the request falls,
+and answers a request after a reset only once a synchronizer without reset
+shows it high, so it raises no ``acknowledge`` without a request
+(specification section 6.2).
 
 6 Formats
 =========

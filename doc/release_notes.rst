@@ -7,6 +7,117 @@ Stub correlator: release notes
 ###############################
 
 ===================================
+Stub correlator: release 1.2
+===================================
+
+1 What changed and why
+======================
+
+Release 1.2 has one job: close design review T5 in both levels. A core reset
+that started after the ring side had synchronized ``acknowledge`` and ended
+before the ``ring_clk`` edge that takes the reply let the core side of
+``register_port`` answer the still-high request again and reload status
+0x02 a few nanoseconds before that edge, so the taken status could tear.
+``register_port`` serves the top node and every quarter node. The RTL is
+frozen and both layouts of release 1.1 are released, so the fix is the
+functional ECO ``reply_window`` on their routed databases
+(``runs/010_release_1_2.rst``).
+
+- The patch (``eco/reply_window/rtl.patch``) adds to ``register_port`` a
+  flag that no reset clears, set with ``acknowledge`` and cleared while a
+  second ``request`` synchronizer without reset shows the request low. A
+  request still high after a core reset is answered only once that
+  synchronizer shows it high, and the reply is reloaded with 0x02 only where
+  the flag is clear. Interface section 5.1 gives the outcome of a core reset
+  that meets a ring access, wherever it starts and ends, and which release
+  gives which.
+- The test patch adds the case ``reply_window`` at hops 0, 2 and 4, with a
+  check in every ring node that the reply holds still inside the window.
+  Release 1.1's RTL fails it (run 087).
+- An independent review of the planned change found eight more points (design
+  review E1 to E8). The released form of the patch is the third: the first
+  kept a flag set across a train of short resets (E1), and the second, a
+  synchronizer without reset alone, broke the existing case ``test_reset``.
+- The layout ECO copies the fan-in cones of ``register_port``'s 37 registers
+  from the resynthesized patched copy into each routed database, sweeps the
+  gates left without a load, places the new cells with every cell of release
+  1.1 locked, repairs only the new logic and routes incrementally
+  (``flow/eco/``). No cell of release 1.1 moved or changed size, and the
+  quarter's pins, outline and clock tree are as released.
+
+Unchanged: ports, pins, outlines, budgets, constraints, the stub latency of
+18 cycles and every behaviour of ``doc/interface.rst`` other than section
+5.1. Release 1.1's RTL, testbench, cases, model, constraints and layout
+scripts are as released, and make builds its databases byte for byte
+(quarter DEF SHA-256 ``02de4d9cb4096ac1``, top ``374205d93d253066``).
+Releases 1.0 and 1.1 stay buildable from commits ``c44cc50`` and
+``c4e2123``, and their notes follow below as they were.
+
+2 Figures at release
+====================
+
+The following table gives the main figures of release 1.2 against release
+1.1's, with the run that gave each.
+
+====================================  ======================  ======================  =========
+Figure                                Release 1.1             Release 1.2             Runs
+====================================  ======================  ======================  =========
+Quarter whole sign-off                SIGNOFF PASS, 29        SIGNOFF PASS, 31        058, 094
+                                      checks                  checks
+Quarter release run                   SIGNOFF PASS, 31        SIGNOFF PASS, 32        081, 096
+Top whole sign-off                    SIGNOFF PASS, 30        SIGNOFF PASS, 31        083, 095
+Top release run                       SIGNOFF PASS, 31        SIGNOFF PASS, 32        085, 098
+Quarter setup / hold slack            +0.042 / +0.020 ns      +0.038 / +0.021 ns      058, 094
+Top setup / hold slack                0.000 (latches) /       0.000 (latches) /       083, 095
+                                      +0.072 ns               +0.072 ns
+Flat timing, 4 placements             passes                  passes                  084, 097
+Smallest margin to the budget         +0.054 ns               +0.053 ns               084, 097
+Quarter / top static IR drop          0.217% / 0.316%         0.217% / 0.316%         058, 083;
+                                                                                      094, 095
+Quarter / top power (workload)        16.8 / 84.2 mW          16.9 / 84.3 mW          058, 083;
+                                                                                      094, 095
+Quarter cells placed (fill aside)     29,350                  29,424                  081, 094
+Top cells placed (fill aside)         23,289                  23,372                  083, 095
+Reply window case (T5)                fails (15 window        passes, 96 windows      087
+                                      changes)
+====================================  ======================  ======================  =========
+
+The ECO's own figures, from the sign-off's ``frozen`` check against release
+1.1's routed database, each within the goal set from the patch's cones
+before the layout runs:
+
+==================  ===============  =============  ===============  =============
+Figure              Quarter (094)    Goal           Top (095)        Goal
+==================  ===============  =============  ===============  =============
+Cells added         362              at most 724    258              at most 548
+Cells removed       288              at most 480    175              at most 345
+Cells moved         0                0              0                0
+Cells resized       0                0              0                0
+Nets rerouted       1,218            at most 1,710  663              at most 1,208
+==================  ===============  =============  ===============  =============
+
+3 Still open
+============
+
+- Design review E2: a core reset asserted within the setup and hold window
+  of the ``clk`` edge that loads a reply can leave a torn reply and a set
+  flag. It needs gate-level simulation with delays, which was not run, and
+  a core reset synchronized in its assertion too would close it. Release
+  1.1 has the same window.
+- Design review E8: a short core reset that the ring side sees just before
+  a write returns status 0x02 while the write stands; interface section 5.1
+  gives this outcome, and the RTL keeps it.
+- The stricter antenna check was not run on the ECO top's GDS (release 1.1's
+  top passed it, run 082). The top's boundary antenna diodes stand 41 um or
+  more from the quarter pins they serve.
+- Not run: the kit's extra rule decks on the top (``make min-area`` checks
+  their minimum-area rules over the merged GDS), density checks at both
+  levels, and the inside of the SRAMs.
+- Four mutants survive the testbench, as in release 1.1: three are
+  equivalent at the ports, and one differs only in results that
+  specification section 6.5 leaves free.
+
+===================================
 Stub correlator: release 1.1
 ===================================
 

@@ -116,8 +116,10 @@ register back after a ring reset.
 The address, data and read-data registers of the handshake between a ring
 node and its core registers are cleared by neither reset. Only the request
 and the acknowledge are. A transfer that overlaps a core reset ends with
-status 0x02, and since the reset clears the configuration no written value
-survives it.
+status 0x02, or from release 1.2 with the reply that the core side loaded
+before the reset, and since the reset clears the configuration no written
+value survives it.
+Interface section 5.1 gives the outcome for every placement of the reset.
 
 The first access after either reset ends is served normally.
 
@@ -485,6 +487,7 @@ Code  Status
 ====  ==========================================================
 0x01  done
 0x02  the core was in reset during the transfer; nothing written
+      (interface section 5.1)
 0x03  unmapped or read-only address; nothing written, reads 0x00
 ====  ==========================================================
 
@@ -516,8 +519,16 @@ Three rules make a reset of either domain safe:
 
 - The core side's ``request`` synchronizer and its record of the last
   ``request`` reset to 1, so a request still high when a core reset ends is
-  not taken as new. The core side then
-  answers it with status 0x02 and no access.
+  not taken as new. The core side then answers it with status 0x02 and no
+  access, unless it had loaded the reply to that request before the reset.
+  From release 1.2 a flag that no reset clears records the loaded reply
+  until ``request`` falls, and the core side then raises ``acknowledge``
+  again and keeps the reply as it was, because the ring side may already be
+  taking it. A second ``request`` synchronizer without reset clears the flag
+  while ``request`` is low, during a reset too, and the core side answers a
+  request after a reset only once this synchronizer shows it high, so no
+  ``acknowledge`` rises after a reset without a request. Release 1.1 has
+  neither (interface section 5.1).
 - The ring side synchronizes the core's reset. A request that meets it ends
   at once with status 0x02.
 - The ring side's ``acknowledge`` synchronizer resets to 1, so after a ring

@@ -108,12 +108,24 @@ Run    Level       S       Stage      WNS ns  TNS ns  Hold    Overflow  DRC  Cel
 084    flat        6       flat       -0.000  0       +0.043  -         -    -          -      flat and budget pass, margin +0.054
 085    correlator  6       release    0.000   0       +0.072  -         0    23,289     0.464  SIGNOFF PASS (31 checks)
 086    both        6       release    +0.042  0       +0.020  0         0    -          -      clean checkout, make signoff 98 min
+087    both        6       rtl        -       -       -       -         -    -          -      case reply_window fails on release 1.1
+088    quarter     6       sign-off   -0.217  -       -       -         -    -          -      first patch form; new read path short
+089    quarter     6       sign-off   -       -       -       -         -    -          -      second form; equiv fails, 22 registers
+090    correlator  6       rtl        -       -       -       -         -    -          -      second form; test_reset fails
+091    quarter     6       eco        +0.036  0       +0.018  1 (grt)   0    29,424     0.546  third form; 21 checks pass
+092    correlator  6       eco        -0.000  0       +0.029  6 (grt)   0    23,372     0.464  third form; 19 checks pass
+093    flat        6       flat       -0.000  0       +0.042  -         -    -          -      trial on 091/092, budget margin +0.053
+094    quarter     6       sign-off   +0.038  0       +0.021  -         0    29,424     0.546  SIGNOFF PASS (31 checks), 52 min
+095    correlator  6       sign-off   0.000   0       +0.072  -         0    23,372     0.464  SIGNOFF PASS (31 checks), levels, 38 min
+096    quarter     6       release    +0.038  0       +0.021  -         0    29,424     0.546  SIGNOFF PASS (32 checks)
+097    flat        6       flat       -0.000  0       +0.042  -         -    -          -      flat and budget pass, margin +0.053
+098    correlator  6       release    0.000   0       +0.072  -         0    23,372     0.464  SIGNOFF PASS (32 checks), 40 min
 =====  ==========  ======  =========  ======  ======  ======  ========  ===  =========  =====  ========================================
 
 Cells of a placed run count every instance but fill and taps. Run 002 had
 -0.834 to -1.666 ns over three seeds. Runs 013 to 041 are recorded in
 ``007_first_pass.rst``, runs 042 to 068 in ``008_closure.rst``, runs 069 to
-086 in ``009_release_1_1.rst``. From run 071 on, the top's flow rows time
+086 in ``009_release_1_1.rst``, runs 087 to 099 in ``010_release_1_2.rst``. From run 071 on, the top's flow rows time
 the quarters with their views held to the port budgets
 (``009_release_1_1.rst``), so their WNS is the slack against the budget. The
 WNS of an ``eco`` row is the ECO's own timing at the sign-off's slow-corner

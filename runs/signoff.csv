@@ -14,6 +14,21 @@ correlator,setup_slack_ns,0
 correlator,synth_cells,11386
 correlator,timed_endpoints,28528
 correlator,wire_length_um,5.50971e+06
+correlator_reply_window,bench_l1_rate_khz,750
+correlator_reply_window,bench_stub_latency_cycles,18
+correlator_reply_window,cell_area_um2,427480
+correlator_reply_window,core_area_um2,1.32451e+07
+correlator_reply_window,die_area_um2,1.32451e+07
+correlator_reply_window,excepted_endpoints,7824
+correlator_reply_window,exceptions,16
+correlator_reply_window,hold_slack_ns,0.071606
+correlator_reply_window,max_delays_ns,8.333
+correlator_reply_window,period_ns,8.333
+correlator_reply_window,power_mw,84.338
+correlator_reply_window,setup_slack_ns,0
+correlator_reply_window,synth_cells,11350
+correlator_reply_window,timed_endpoints,28539
+correlator_reply_window,wire_length_um,5.51926e+06
 quarter,bench_l1_rate_khz,750
 quarter,bench_stub_latency_cycles,18
 quarter,cell_area_um2,459072
@@ -29,3 +44,18 @@ quarter,setup_slack_ns,0.04164
 quarter,synth_cells,22375
 quarter,timed_endpoints,20970
 quarter,wire_length_um,2.4715e+06
+quarter_reply_window,bench_l1_rate_khz,750
+quarter_reply_window,bench_stub_latency_cycles,18
+quarter_reply_window,cell_area_um2,459771
+quarter_reply_window,core_area_um2,1.39199e+06
+quarter_reply_window,die_area_um2,1.3921e+06
+quarter_reply_window,excepted_endpoints,6910
+quarter_reply_window,exceptions,18
+quarter_reply_window,hold_slack_ns,0.020815
+quarter_reply_window,max_delays_ns,17.833
+quarter_reply_window,period_ns,8.333
+quarter_reply_window,power_mw,16.8801
+quarter_reply_window,setup_slack_ns,0.037547
+quarter_reply_window,synth_cells,22454
+quarter_reply_window,timed_endpoints,20981
+quarter_reply_window,wire_length_um,2.49899e+06
