@@ -96,6 +96,18 @@ Cells resized       0                0              0                0
 Nets rerouted       1,218            at most 1,710  663              at most 1,208
 ==================  ===============  =============  ===============  =============
 
+The design, flow and constraints of release 1.2 are those of commit
+``718aa87``; the commits after it change only documents and run records.
+From a clean checkout of that commit with an empty ``build/``, ``make
+signoff`` rebuilt every result in 6,575 s (110 minutes, with other runs
+sharing the machine) and ended with every step passing; release 1.1's
+layouts and both ECO layouts came out byte for byte (quarter DEF SHA-256
+``02de4d9cb4096ac1`` and ``c6f7b383bd1b9a4d``, top ``374205d93d253066``
+and ``ecff6d0ff2be241e``), and ``make handoff`` built the package of the ECO
+layouts in 3 s (run 099). The package holds the files of release 1.0's list,
+from the ECO layouts, and the quarter's views of release 1.2 are also kept in
+``handoff/reply_window/``.
+
 3 Still open
 ============
 

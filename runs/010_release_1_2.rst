@@ -257,6 +257,44 @@ checks passed and nothing open.
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS correlator_reply_window: 32 passed; not applicable: rebuilt, faults
 
+Run 099: from a clean checkout of commit ``718aa87`` with an empty
+``build/``, ``make signoff`` rebuilt every result in 6,575 s (110 minutes;
+layout steps at 8 threads, sign-off runs at 12 workers, on 15 cores, with
+runs 095 to 098 and two CI runs sharing the machine) and ended with every
+step passing:
+
+::
+
+    signoff-quarter-reply-window PASS
+    signoff-correlator-reply-window PASS
+    floorplan-check-quarter      PASS
+    floorplan-check-correlator   PASS
+    floorplan-check-fault        PASS
+    reply-window-case            PASS
+    reply-window-case-1.1        PASS
+    reply-window-scan-shift      PASS
+    reply-window-scan-shift-fault PASS
+    reply-window-flat-timing     PASS
+    reply-window-clock-report    PASS
+    reply-window-clock-report-fault PASS
+    reply-window-reset-x         PASS
+    reply-window-reset-x-layout  PASS
+    reply-window-reset-x-layout-fault PASS
+    reset-x-fault                PASS
+    reply-window-min-area        PASS
+    reply-window-min-area-fault  PASS
+    reply-window-pictures        PASS
+
+Release 1.1's layouts came out byte for byte as runs 057 and 082 (DEF
+SHA-256 ``02de4d9cb4096ac1`` and ``374205d93d253066``), and the ECO layouts
+byte for byte as runs 091 and 092 (``c6f7b383bd1b9a4d`` and
+``ecff6d0ff2be241e``); the GDS files differ only in their stream's time
+stamps. Both whole sign-offs gave the figures of runs 094 and 095, with 30
+checks each, since the sign-off's ``lock`` check has nothing to compare
+outside the project's folder and is not applicable there. ``make handoff``
+then built the package from the ECO layouts in 3 s, 18 files with their
+manifest.
+
 5 Not run, and what stays open
 ------------------------------
 

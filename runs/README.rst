@@ -120,6 +120,7 @@ Run    Level       S       Stage      WNS ns  TNS ns  Hold    Overflow  DRC  Cel
 096    quarter     6       release    +0.038  0       +0.021  -         0    29,424     0.546  SIGNOFF PASS (32 checks)
 097    flat        6       flat       -0.000  0       +0.042  -         -    -          -      flat and budget pass, margin +0.053
 098    correlator  6       release    0.000   0       +0.072  -         0    23,372     0.464  SIGNOFF PASS (32 checks), 40 min
+099    both        6       release    +0.038  0       +0.021  0         0    -          -      clean checkout, make signoff 110 min
 =====  ==========  ======  =========  ======  ======  ======  ========  ===  =========  =====  ========================================
 
 Cells of a placed run count every instance but fill and taps. Run 002 had
