@@ -544,3 +544,4 @@ include handoff.mk
 include antenna.mk
 include reply_window.mk
 include tools/reply_window_case.mk
+include spare_cells.mk

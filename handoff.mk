@@ -12,27 +12,29 @@ CORRELATOR_RUN ?= unnamed
 # ----------------------------------------------------------------------
 # Package contents, each as PACKAGE_PATH=SOURCE
 # ----------------------------------------------------------------------
-# Release 1.2: the layouts of the ECO reply_window (reply_window.mk)
+# Release 1.3: release 1.2's layouts with spare cells (spare_cells.mk)
 HANDOFF_QUARTER = \
-  quarter/quarter.def=$(RW_Q)/layout.def \
-  quarter/quarter.odb=$(QRW)/6_final.odb \
-  quarter/quarter.lef=$(RW_QV)/quarter.lef \
-  quarter/quarter_slow.lib=$(RW_QV)/quarter_slow.lib \
-  quarter/quarter_typ.lib=$(RW_QV)/quarter_typ.lib \
-  quarter/quarter_fast.lib=$(RW_QV)/quarter_fast.lib \
-  quarter/quarter.v=$(RW_QV)/quarter.v \
-  quarter/quarter_slow.spef=$(RW_QV)/quarter_slow.spef \
-  quarter/quarter_typ.spef=$(RW_QV)/quarter_typ.spef \
-  quarter/quarter_fast.spef=$(RW_QV)/quarter_fast.spef \
+  quarter/quarter.def=$(SC_Q)/layout.def \
+  quarter/quarter.odb=$(QSC)/6_final.odb \
+  quarter/quarter.lef=$(SC_QV)/quarter.lef \
+  quarter/quarter_slow.lib=$(SC_QV)/quarter_slow.lib \
+  quarter/quarter_typ.lib=$(SC_QV)/quarter_typ.lib \
+  quarter/quarter_fast.lib=$(SC_QV)/quarter_fast.lib \
+  quarter/quarter.v=$(SC_QV)/quarter.v \
+  quarter/quarter_slow.spef=$(SC_QV)/quarter_slow.spef \
+  quarter/quarter_typ.spef=$(SC_QV)/quarter_typ.spef \
+  quarter/quarter_fast.spef=$(SC_QV)/quarter_fast.spef \
   quarter/quarter_func.sdc=constraints/quarter_func.sdc \
   quarter/quarter_shift.sdc=constraints/quarter_shift.sdc \
-  quarter/quarter.sdc=$(RW_QV)/quarter.sdc
+  quarter/quarter.sdc=$(SC_QV)/quarter.sdc \
+  quarter/quarter_spares.tsv=$(SC)/quarter_spares.tsv
 
 HANDOFF_CORRELATOR = \
-  correlator/correlator.gds=$(RW_C)/layout.gds \
-  correlator/correlator.v=$(RW_C)/layout.v \
+  correlator/correlator.gds=$(SC_C)/layout.gds \
+  correlator/correlator.v=$(SC_C)/layout.v \
   correlator/correlator_func.sdc=constraints/correlator_func.sdc \
-  correlator/correlator_shift.sdc=constraints/correlator_shift.sdc
+  correlator/correlator_shift.sdc=constraints/correlator_shift.sdc \
+  correlator/correlator_spares.tsv=$(SC)/correlator_spares.tsv
 
 HANDOFF_FILES = $(HANDOFF_QUARTER) $(HANDOFF_CORRELATOR) budget_record.rst=runs/budget_record.rst
 

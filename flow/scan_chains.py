@@ -424,10 +424,15 @@ def summary(level, chain):
 
 
 def coverage(module, chains):
+    # Spare flip-flops (spare_*) stay off the chains until a metal fix uses them
     scan_flops = {name for name, (cell, _) in module.instances.items() if cell.startswith("sg13g2_sdf")}
     on_chains = {name for chain in chains for name in chain.members}
-    unchained = len(scan_flops - on_chains)
-    return unchained, f"{module.name:<12} {len(scan_flops)} scan flip-flops of its own, {unchained} on no chain"
+    spares = sorted(name for name in scan_flops - on_chains if name.startswith("spare_"))
+    unchained = len(scan_flops - on_chains) - len(spares)
+    text = f"{module.name:<12} {len(scan_flops)} scan flip-flops of its own, {unchained} on no chain"
+    if spares:
+        text += f", {len(spares)} spares off the chains: {' '.join(spares)}"
+    return unchained, text
 
 
 def main():
