@@ -12,7 +12,7 @@ Stub correlator: design review
 The plan was reviewed from the requirements and the plan alone, by working
 concrete cases through it. Each row gives the failing case, its severity,
 the fix now in the specification and the testbench run (``+case=NAME``) or
-flow run that covers it. Runs are listed in section 6.
+flow run that covers it. Runs are listed in section 7.
 
 =====  ========  ==================================  ==============================  =========================
 Id     Severity  Failing case                        Fix                             Covered by
@@ -291,7 +291,86 @@ E8     low       A short core reset that covers the  None in the RTL: interface 
                  core side made and kept.
 =====  ========  ==================================  ==============================  =========================
 
-6 Runs
+6 Review of the spare plan
+==========================
+
+The spare plan of release 1.3 (integration notes, section 13) was reviewed
+from the requirements, the specification, design review row E2 and the
+first form of the plan, by measuring on release 1.2's routed layouts which
+late fixes the planned groups could not serve. That form tied the spare
+flip-flops' clock pins low, held 15 cells a group and covered registers
+only. The following rows give each fault that the review showed, the change
+to the plan or the reason for keeping it, and the check that covers it.
+
+=====  ========  ==================================  ==============================  =========================
+Id     Severity  Failing case                        Fix                             Covered by
+=====  ========  ==================================  ==============================  =========================
+S1     high      A spare flip-flop whose clock pin   Each spare flip-flop's clock    sign-off ``constrained``
+                 is tied low is an unclocked         pin joins the nearest leaf      and ``frozen`` of both
+                 register, so the sign-off check     that drives flip-flops alone    spare configurations
+                 that every register is              and has room under the fanout
+                 constrained fails at both levels.   limit of 8, a free-running
+                                                     one of the flip-flop's domain
+                                                     first
+S2     medium    A hold fix needs more delay than    One ``sg13g2_dlygate4sd3_1``    ``make spare-distance``:
+                 the group's buffer gives (79 ps     in every group                  every group holds every
+                 at the fast corner against 294 ps                                   member of the group
+                 for the delay cell).
+S3     medium    An 8-bit select or compare near     None. A fix of 8 bits or more   listed in integration
+                 ``register_port`` needs the 8       is a base-layer ECO, as         notes section 13.5
+                 nearest groups, the 8th of them     ``reply_window`` was
+                 over 300 um away.
+S4     medium    A register on a gated clock whose   None beyond S1. The group's     listed in integration
+                 leaves are all full needs the       clock buffer splits one leaf    notes section 13.5
+                 group's one clock buffer to split   a group
+                 a leaf.
+S5     medium    A scan fix across a boundary        None. The group has no latch;   listed in integration
+                 between clock trees at the top      the top's lockup latches are    notes section 13.5
+                 needs a lockup latch, which no      in the RTL and a fix that
+                 group holds.                        needs another is a base-layer
+                                                     ECO
+S6     medium    A fix at a quarter's port group     Every port group of the         ``make spare-distance``
+                 from the top: the top's band over   quarter (control, strip, stub,  with the quarter's port
+                 the pins is full of its port        L1, hit_west, hit_east) has a   groups
+                 buffers and antenna diodes, and     quarter group within 150 um,
+                 the nearest top group is 500 to     so such a fix is made on the
+                 1,100 um from those pins.           quarter's side
+S7     medium    The legalizer moved spares up to    Places need free runs as long   ``make spare-distance``
+                 48 um from their group's place,     as a flip-flop nearby, each     and its fault run
+                 and no check measured the layout.   cell goes to the free site
+                                                     nearest its target, and the
+                                                     distance check fails a group
+                                                     whose cells stand more than
+                                                     60 um from its place (its
+                                                     flip-flops are drawn up to
+                                                     35 um toward their clock
+                                                     leaves). The measure stays
+                                                     the group's place, not each
+                                                     member.
+S8     low       ``test_mode`` is 152 um from a      None; 2 um over the radius,     listed in integration
+                 group beside the SRAMs.             and ``test_mode`` runs along    notes section 13.5
+                                                     the chains
+S9     low       Horizontal tracks are 80% to 93%    None in this release. The E2    listed in integration
+                 used round the group that the E2    mapping names the nets; its     notes section 13.4
+                 fix would take in the quarter.      route is tried with the fix
+S10    low       The spare flip-flops are on no      Specification section 7 lists   ``make
+                 chain, which specification          them as off the chains, and     spare-scan-shift``
+                 section 7 does not allow.           the scan check names them
+S11    low       The planner took no account of      A group stands in a partial     ``make spare-distance``
+                 partial placement blockages.        blockage only where the         and the placement check
+                                                     fillers round it stay over      of sign-off
+                                                     half the area after it
+S12    low       Found while mapping the E2 fix:     None in release 1.3, which      open; ``make
+                 the top's ``u_core_reset``          changes no chain. A later       spare-scan-shift`` lists
+                 first stage is a scan flip-flop     release can take it off in      it at position 153 of
+                 on chain 7 (position 153, ahead     metal with a spare mux2, or     chain 7
+                 of the second stage), where         the RTL's chains.
+                 specification section 7 keeps
+                 a synchronizer's first stage
+                 off the chains.
+=====  ========  ==================================  ==============================  =========================
+
+7 Runs
 ======
 
 The testbench runs named above are the cases in tests/cases, generated by

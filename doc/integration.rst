@@ -756,3 +756,251 @@ Behaviour at the ring           interface section 5.1
 The views of release 1.2 are in ``handoff/reply_window/`` and in the package
 of ``make handoff``.
 
+
+13 Spare cells
+==============
+
+Release 1.3 adds spare cells to the base layers of both levels, on the
+routed layouts of release 1.2, so that a late fix can be made in metal and
+vias alone. It changes no function, port, pin, outline, budget or placement
+of an existing cell, and no scan chain. The spares stand in groups, each
+group the same mix of cells. Every input of a spare is tied to a tie cell of
+its own group, but for the spare flip-flops' clock pins, which are sinks of
+existing clock leaves. A fix cuts a spare's input from its tie and joins it
+to the design in metal.
+
+13.1 Group
+----------
+
+The mix follows the fixes that this design is likely to need late. A fix of
+a control path, such as that of design review finding E2, needs a register
+in the domain of the logic that it mends, a reset that a scan test can still
+control, and a few gates. A hold fix needs delay. The following table gives
+one group (``flow/spare/group.txt``). Every instance is named
+``spare_gNN_MEMBER``, with ``NN`` the group's number, and every tie net
+``spare_gNN_TIE_out``, so that ``spare_*`` names every spare, tie and tie
+net of a level.
+
+===========  ========================  ===================================================
+Member       Cell                      Use in a fix
+===========  ========================  ===================================================
+ff_0         ``sg13g2_sdfrbpq_1``      a register of ``clk``, with reset and scan
+ff_1         ``sg13g2_sdfrbpq_1``      a register of ``ring_clk`` where that domain is
+                                       near, else a second one of ``clk``
+inv_0        ``sg13g2_inv_1``          polarity of a reset or an enable
+buf_0        ``sg13g2_buf_2``          a data buffer
+dly_0        ``sg13g2_dlygate4sd3_1``  a hold delay (about 0.3 ns at the fast corner)
+clkbuf_0     ``sg13g2_buf_4``          a clock buffer that splits a leaf with no room
+                                       for another sink under the fanout limit of 8
+nand2_0      ``sg13g2_nand2_1``        gating of an enable or a reset
+nor2_0       ``sg13g2_nor2_1``         gating of an enable or a reset
+aoi21_0      ``sg13g2_a21oi_1``        a set or clear term on a register's data
+oai21_0      ``sg13g2_o21ai_1``        a set or clear term on a register's data
+mux2_0       ``sg13g2_mux2_1``         a select, the test-mode bypass of a new reset
+xor2_0       ``sg13g2_xor2_1``         a compare, a parity or an inverted bit
+tielo_0/1    ``sg13g2_tielo``          ties of the inputs, new constants for a fix
+tiehi_0/1    ``sg13g2_tiehi``          ties of the inputs, new constants for a fix
+===========  ========================  ===================================================
+
+A group holds 16 cells, 12 spares and 4 ties, on 70.6 um of row and
+266.7 um2. The kit has no separate clock buffer cell, and the clock trees of
+both levels are built from ``sg13g2_buf_1`` to ``sg13g2_buf_16``, most
+leaves from ``sg13g2_buf_4``.
+
+13.2 Ties, clocks and outputs
+-----------------------------
+
+Each tie drives at most eight inputs, the kit's fanout limit. The following
+table gives the ties of a group.
+
+=========  =====================================================  ======
+Tie        Inputs                                                 Loads
+=========  =====================================================  ======
+tielo_0    ff_0 (D, SCD, SCE, RESET_B), inv_0, buf_0, clkbuf_0    7
+tielo_1    ff_1 (D, SCD, SCE, RESET_B), dly_0, nor2_0 (A, B)      7
+tiehi_0    nand2_0 (A, B), xor2_0 (A, B), mux2_0 (A0, A1, S)      7
+tiehi_1    aoi21_0 (A1, A2, B1), oai21_0 (A1, A2, B1)             6
+=========  =====================================================  ======
+
+A spare flip-flop's reset is held low, so that its output is a known 0 from
+power-up, and its scan enable and scan input are tied low, so it is on no
+chain (specification section 7). Its clock pin could not be tied as well.
+The sign-off's check that every register is constrained fails on a register
+without a clock (design review row S1), so each spare flip-flop is a sink of
+an existing leaf instead. Only leaves that drive flip-flops alone and have
+room under the fanout limit of 8 are taken, since a sink added to a net that
+drives clock buffers or an SRAM delays all below it (0.05 ns at the SRAM's
+clock in run 102). A leaf is left out where a flip-flop on it has less than
+0.15 ns of hold slack at its data input or 0.30 ns of setup slack on the
+paths that it launches, at the slow corner. ``ff_0`` takes a ``clk`` leaf
+and ``ff_1`` a ``ring_clk`` leaf within 35 um of the group's place, else the
+leaf whose branch beyond that distance, weighted by its driver's strength,
+is shortest, and the flip-flop stands up to 35 um toward it. No clock cell
+is added or moved. Every spare output is left open, and every spare and tie
+is marked not to be touched in the layout database.
+
+13.3 Places
+-----------
+
+Every flip-flop, latch and clock gate of a level must have a group within
+150 um, and every register of ``register_port`` two groups within 100 um,
+measured centre to centre from the register to the group's place, the mean
+of its cells' centres. In the quarter, the centre of each of its port groups
+(control and ring, strip, stub, L1, ``hit_west``, ``hit_east``) must have a
+group within 150 um too, so that a fix at a quarter port is made on the
+quarter's side. The top's band over the quarter pins is full of its port
+buffers and antenna diodes and has no free sites for a group (design review
+row S6).
+
+``flow/spare/plan.py`` chooses the places on release 1.2's routed layout of
+each level. Candidates lie on a 10 um grid over the core, 5 um or more clear
+of the SRAMs, the quarters and the hard placement blockages. Fillers within
+25 um must leave room for three groups and for two flip-flops in free runs
+of a row. A candidate in a partial blockage must leave the fillers round it
+over half the area once the group stands there. The registers of
+``register_port`` get their groups first. Then the register that fewest
+candidates reach is covered by the candidate that reaches the most registers
+still uncovered. Every group whose registers all keep another is dropped,
+and two groups whose registers one other candidate reaches become that one.
+The plan works to 135 um and 90 um, so that 15 um and 10 um are left for the
+shift of a group's place once its cells are set.
+
+The following table gives the plan of each level (run 103).
+
+==================================  ================  ================
+Figure                              Quarter           Top
+==================================  ================  ================
+Registers (flip-flops, latches,     3,502             3,923
+clock gates)
+Port groups                         6                 -
+Groups                              28                30
+Spare cells and ties                448               480
+Placed cells of release 1.2         29,426            23,377
+(fill aside, macros and diodes in)
+Share                               1.52%             2.05%
+Registers that no group can reach   0                 0
+==================================  ================  ================
+
+The top's share lies just over the 2% of the sizing. Its east end, east of
+x = 9,750 um, holds 3,365 of its 3,923 registers in about 1,650 by 570 um,
+and takes 19 of its 30 groups at the cover radius. The quarter's groups
+stand along its north half, where most of its registers and all its pins
+are, with five in the south half west and east of the SRAMs. The top's
+other groups stand in the band north of the quarters, three of them beside
+the lockup latches between the quarters (x = 875, 3,875 and 7,075 um) and
+eight among the stub merge and L1 readout registers over ``u_quarter_2`` and
+``u_quarter_3``.
+
+13.4 First use: the fix of design review E2
+-------------------------------------------
+
+Design review finding E2 stays open in release 1.3. Its fix gives
+``register_port`` a reset of its own that is asserted and released at
+``clk`` edges: a register without reset samples the core reset tree at every
+edge, and a multiplexer passes that register, or in ``test_mode`` the reset
+tree itself, to the port. The port reset goes to the seven ``RESET_B`` pins
+of the port (``acknowledge``, ``busy``, ``busy_cycles[1:0]``,
+``request_before`` and both stages of ``u_request_sync``), and the sampled
+reset to the one multiplexer from which every use of the reset as a load
+enable of ``replied``, ``read_data``, ``status_code`` and the copy registers
+comes (``eco_rw_10`` in the quarter, ``eco_rw_5``'s three loads at the top).
+The fix closes E2 for the status and the flag. The read data can still tear,
+since its sources are cleared by the core reset, and a reply loaded at the
+first edge of a reset then reports 0x01 with the register's reset value,
+which interface section 5.1 would have to add. The following table maps the
+fix onto the final layouts of run 106 (quarter) and run 107 (top), from their
+DEF files and netlists. It has not been made, routed or timed.
+
+===============================  ==================================  ==================================
+Item                             Quarter                             Top
+===============================  ==================================  ==================================
+Group                            g11 (1065, 415)                     g24 (10935, 715)
+Sampling register                ``spare_g11_ff_0``, D to the reset  ``spare_g24_ff_0``, D to the reset
+                                 tree (``net7212``), ``RESET_B`` to  tree (``net11290``), ``RESET_B`` to
+                                 ``spare_g11_tiehi_0``               ``spare_g24_tiehi_0``
+Bypass                           ``spare_g11_mux2_0``, S on          ``spare_g24_mux2_0``, S on
+                                 ``net2910`` (``test_mode``)         ``net9111`` (``test_mode``)
+Port reset loads                 7 ``RESET_B`` pins, driven by the   ``rebuffer8219`` (its 7 loads are
+                                 multiplexer, since the 4 reset      the port's) and ``eco_rw_5``'s 3
+                                 buffers there also feed other       loads
+                                 registers
+Pins moved, nets new             13 pins, 2 nets                     10 pins, 2 nets
+Clock                            none; ``spare_g11_ff_0`` is on      none; ``spare_g24_ff_0`` is on
+                                 ``clknet_leaf_44_clk`` (``clk``,    ``clknet_leaf_66_clk`` (``clk``,
+                                 free-running)                       free-running)
+Scan                             off the chains, as a                off the chains, as a
+                                 synchronizer's first stage          synchronizer's first stage
+Longest new wire                 117.3 um, multiplexer to            140.3 um, multiplexer to
+                                 ``u_request_sync.first_stage``      ``eco_rw_232``
+===============================  ==================================  ==================================
+
+At the top, ``eco_rw_5`` and its buffer ``eco_rw_repair_16`` are left
+driving nothing. The first mapping, on the plan of run 100, took group g10
+in the quarter, whose flip-flop would now need a clock move from its
+``ring_clk`` leaf (98 um). A second stage of synchronization, if a later
+review asks for one, takes ``ff_1`` of the same group: at the top it is on
+``clknet_leaf_64_clk`` already, and in the quarter it must move from its
+``ring_clk`` leaf to ``clknet_leaf_44_clk`` (39 um).
+
+13.5 Spare lists and metal fixes
+--------------------------------
+
+The package holds a spare list for each level (``quarter_spares.tsv``,
+``correlator_spares.tsv``), generated from the routed layout by
+``flow/spare/spare_list.py``. Each line gives an instance, its cell, its
+group, its place (lower left corner, um) and orientation, and each tied or
+clocked input with its net. A metal fix of a level uses its spares as
+follows.
+
+- Take the group nearest to the cells to be mended; every register, latch
+  and clock gate has one within 150 um, every register of ``register_port``
+  two within 100 um, and every port group of the quarter one within 150 um
+  of its pins' centre (``make spare-distance``).
+- Cut each input that the fix uses from its tie net and join it in metal.
+  A tie whose loads all go stays in place, driving nothing. An output that
+  the fix uses drives its new net.
+- A spare flip-flop already clocks from the leaf named in the list. A fix
+  that needs another domain, or a free-running leaf where the list gives a
+  gated one, moves the clock pin to a leaf with at most seven sinks, or
+  splits a full leaf with the group's ``clkbuf_0``.
+- Release its reset (``RESET_B`` from the reset tree or a tie-high) and, for
+  a register on a scan chain, stitch ``SCD`` and ``SCE`` between two
+  registers of the same leaf. A synchronizer's first stage stays off the
+  chains (specification section 7).
+
+Several fixes are beyond the spares, and stay base-layer ECOs as
+``reply_window`` was (design review rows S3 to S5 and S8): a fix of eight or
+more data bits, whose eighth group lies over 300 um away; a register on a
+gated clock whose leaves are all full, beyond the one split that a group's
+clock buffer allows; a scan fix across clock trees, which needs a lockup
+latch that no group holds; and a fix at the top's own side of a quarter
+port, since the top's band over the quarter pins holds no group.
+
+13.6 Release 1.3 for integration
+--------------------------------
+
+The following table gives what an integrator of release 1.2 must take over.
+
+==============================  =================================================
+Item                            Release 1.3
+==============================  =================================================
+Ports, pins, pin order          unchanged; the spare quarter's LEF equals release
+                                1.2's but for obstructions and antenna figures
+                                (``make spare-views-quarter`` compares them), and
+                                both spare sign-offs keep ports, pins, pin order
+                                and outline frozen
+Outlines, placement, budgets    unchanged; no cell of release 1.2 moved or
+                                changed, and the spares stand in former filler
+                                sites
+Function, clock trees, chains   unchanged; the spare flip-flops are sinks of
+                                existing clock leaves, held in reset, and on no
+                                chain
+Quarter timing views            rewritten from the spare quarter
+Quarter netlist, SPEF, GDS      from the spare quarter
+Top GDS and netlist             from the spare top, with the spare quarter merged
+Spare lists                     ``quarter_spares.tsv``, ``correlator_spares.tsv``
+Constraints                     unchanged (``constraints/``)
+==============================  =================================================
+
+The views of release 1.3 are in ``handoff/spare_cells/`` and in the package
+of ``make handoff``.

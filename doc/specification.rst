@@ -578,7 +578,10 @@ crossings of the write is free. Every later crossing uses the new value.
 7 Scan
 ======
 
-Every flip-flop except the first stage of a synchronizer is on a scan chain.
+Every flip-flop except the first stage of a synchronizer and the spare
+flip-flops (``spare_*``, integration notes section 13) is on a scan chain.
+A spare flip-flop holds its reset low and joins a chain only when a metal
+fix puts it to use.
 Each level has eight chains on ``clk`` (``scan_in[7:0]``, ``scan_out[7:0]``)
 and one on ``ring_clk`` (bit 8). At the top, chain i runs through the top's
 own logic and the four quarters in series, with a lockup latch at every
