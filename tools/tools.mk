@@ -7,7 +7,7 @@ LAYOUT      := /usr/local/bin/laypnr
 EQUIVALENCE := eqcheck
 THREADS     := 8
 
-STOCK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+STOCK_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
              OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(THREADS)
 
 # ----------------------------------------------------------------------
