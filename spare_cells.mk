@@ -29,6 +29,11 @@ SC_CHECK_NEAR  = 100
 SC_NEAR_COUNT  = 2
 SC_SPREAD      = 60
 SC_FLOP_REACH  = 35
+# Every spare's site lies within 50 um of its group's place, 10 um inside
+# the check's spread, left for the shift of the group's mean (run 110's
+# first quarter had a flip-flop 63.4 um out, where the free site nearest its
+# target lay past it)
+SC_SITE_BOUND  = 50
 
 # Clock leaves whose flip-flops have less hold slack at their data input,
 # or less setup slack on the paths that they launch, at the slow corner
@@ -41,7 +46,7 @@ SC_CORRELATOR_PORT = u_top_config.u_register_port.*
 
 $(SC)/options: FORCE
 	@mkdir -p $(SC)
-	@echo "$(SC_PLAN_COVER) $(SC_PLAN_NEAR) $(SC_NEAR_COUNT) $(SC_FLOP_REACH) $(SC_HOLD_MARGIN) $(SC_SETUP_MARGIN)" > $@.new
+	@echo "$(SC_PLAN_COVER) $(SC_PLAN_NEAR) $(SC_NEAR_COUNT) $(SC_FLOP_REACH) $(SC_SITE_BOUND) $(SC_HOLD_MARGIN) $(SC_SETUP_MARGIN)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "spare options renewed"; fi
 
 # $(call sc_plan,DEF,LEFS,PORT,PLAN,SUMMARY[,OPTIONS])
@@ -55,7 +60,7 @@ endef
 define sc_insert
 	@mkdir -p $(3) $(5)
 	$(call layout_script,flow/spare/insert.tcl,$(5)/spare_insert.log,ODB=$(2) SPARE_DIR=$(3) SPARE_PLAN=$(4) \
-	  SPARE_REPORT=$(5)/spare_insert.txt SPARE_SPREAD_UM=$(SC_FLOP_REACH) SPARE_HOLD_MARGIN_NS=$(SC_HOLD_MARGIN) \
+	  SPARE_REPORT=$(5)/spare_insert.txt SPARE_SPREAD_UM=$(SC_FLOP_REACH) SPARE_BOUND_UM=$(SC_SITE_BOUND) SPARE_HOLD_MARGIN_NS=$(SC_HOLD_MARGIN) \
 	  SPARE_SETUP_MARGIN_NS=$(SC_SETUP_MARGIN) LEVEL=$(1) $(6))
 	@grep "^SPARE" $(5)/spare_insert.log
 	@grep -E "GRT-9010|GRT-9011|Total overflow|overflow" $(5)/spare_insert.log | tail -3 || true
@@ -382,3 +387,18 @@ build/pictures/correlator_spare_cells_spares.png: $(SC_C)/layout.def flow/eco/ce
 
 spare-pictures: build/pictures/quarter_spare_cells_routed.png build/pictures/correlator_spare_cells_routed.png \
                 build/pictures/quarter_spare_cells_spares.png build/pictures/correlator_spare_cells_spares.png
+
+# ----------------------------------------------------------------------
+# Lengths of the new wires of the E2 fix as mapped (integration notes,
+# section 13.4): from each level's chosen multiplexer to the loads it would
+# drive, centre to centre. The fix itself is not made.
+# ----------------------------------------------------------------------
+.PHONY: spare-e2-wires
+spare-e2-wires: $(SC_Q)/layout.def $(SC_C)/layout.def
+	python3 flow/spare/wire_length.py --def $(SC_Q)/layout.def $(foreach lef,$(QUARTER_LEFS),--lef $(lef)) \
+	  --from spare_g11_mux2_0 --to u_config.u_port.acknowledge --to u_config.u_port.busy \
+	  --to u_config.u_port.request_before --to u_config.u_port.u_request_sync --to spare_g11_ff_0
+	python3 flow/spare/wire_length.py --def $(SC_C)/layout.def $(foreach lef,$(PLATFORM_LEFS),--lef $(lef)) \
+	  --from spare_g24_mux2_0 --to u_top_config.u_register_port.acknowledge --to u_top_config.u_register_port.busy \
+	  --to u_top_config.u_register_port.request_before --to u_top_config.u_register_port.u_request_sync \
+	  --to rebuffer8219 --to eco_rw_232 --to spare_g24_ff_0

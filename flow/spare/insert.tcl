@@ -261,9 +261,11 @@ dict for {y spans} $by_row {
 }
 set row_ys [lsort -integer [dict keys $free_runs]]
 
-# The free run whose nearest site lies closest to a point
+# The free run whose nearest site lies closest to a point, among the sites
+# whose centre lies within the bound of the group's place (gx, gy)
 set window [expr {60 * $units}]
-proc take_site {cx cy width height} {
+set bound [expr {$::env(SPARE_BOUND_UM) * $units}]
+proc take_site {cx cy width height gx gy bound} {
     upvar #0 free_runs free_runs row_ys row_ys site site window window
     set best {}
     set best_distance 1e30
@@ -273,12 +275,19 @@ proc take_site {cx cy width height} {
         foreach run [dict get $free_runs $y] {
             lassign $run x0 x1 orient
             if {$x1 - $x0 >= $width && $x1 > $cx - $window && $x0 < $cx + $window} {
-                set x [expr {min(max($cx - $width / 2, $x0), $x1 - $width)}]
-                set x [expr {$x0 + (($x - $x0) / $site) * $site}]
-                set distance [expr {hypot($x + $width / 2 - $cx, $y + $height / 2 - $cy)}]
-                if {$distance < $best_distance} {
-                    set best_distance $distance
-                    set best [list $y $index $x $orient]
+                # The site nearest the target, else the one nearest the group's place
+                foreach px [list $cx $gx] {
+                    set x [expr {min(max($px - $width / 2, $x0), $x1 - $width)}]
+                    set x [expr {$x0 + (($x - $x0) / $site) * $site}]
+                    if {hypot($x + $width / 2 - $gx, $y + $height / 2 - $gy) <= $bound} break
+                    set x {}
+                }
+                if {$x ne {}} {
+                    set distance [expr {hypot($x + $width / 2 - $cx, $y + $height / 2 - $cy)}]
+                    if {$distance < $best_distance} {
+                        set best_distance $distance
+                        set best [list $y $index $x $orient]
+                    }
                 }
             }
             incr index
@@ -337,8 +346,13 @@ foreach group $groups {
     foreach cell [lsort -integer -index 1 [lsort -integer -decreasing -index 2 $cells]] {
         lassign $cell inst order width height target
         lassign $target tx ty
-        set spot [take_site $tx $ty $width $height]
-        if {$spot eq {}} { error "no free run for [$inst getName] within 60 um of its target" }
+        set spot [take_site $tx $ty $width $height $cx $cy $bound]
+        if {$spot eq {}} {
+            # No free site within the bound: the one nearest the group's place
+            set spot [take_site $cx $cy $width $height $cx $cy $window]
+            note "beyond the bound: [$inst getName]"
+        }
+        if {$spot eq {}} { error "no free run for [$inst getName] within 60 um of its group's place" }
         lassign $spot x y orient
         $inst setOrient $orient
         $inst setLocation $x $y
