@@ -41,12 +41,17 @@ SC_SITE_BOUND  = 50
 # hold at the sign-off's fast corner)
 SC_HOLD_MARGIN  = 0.15
 SC_SETUP_MARGIN = 0.30
+# At the top, a clock net that drives buffers alone takes a spare flip-flop
+# only where its sinks' slew at the slow corner is under 0.150 ns, the
+# sign-off's clock slew limit at the typical corner (a 1.7 mm trunk's far
+# end gave a spare flip-flop 379 ps in run 111)
+SC_BRANCH_SLEW  = 0.150
 SC_QUARTER_PORT    = u_config.u_port.*
 SC_CORRELATOR_PORT = u_top_config.u_register_port.*
 
 $(SC)/options: FORCE
 	@mkdir -p $(SC)
-	@echo "$(SC_PLAN_COVER) $(SC_PLAN_NEAR) $(SC_NEAR_COUNT) $(SC_FLOP_REACH) $(SC_SITE_BOUND) $(SC_HOLD_MARGIN) $(SC_SETUP_MARGIN)" > $@.new
+	@echo "$(SC_PLAN_COVER) $(SC_PLAN_NEAR) $(SC_NEAR_COUNT) $(SC_FLOP_REACH) $(SC_SITE_BOUND) $(SC_HOLD_MARGIN) $(SC_SETUP_MARGIN) $(SC_BRANCH_SLEW)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "spare options renewed"; fi
 
 # $(call sc_plan,DEF,LEFS,PORT,PLAN,SUMMARY[,OPTIONS])
@@ -186,7 +191,7 @@ $(SC_C)/stamps/grt: $(SC_C)/plan.txt $(RW_C)/layout.def flow/spare/insert.tcl $(
 $(SC_C)/grt.def: $(SC_C)/stamps/grt
 	$(call sc_insert,correlator,$(SC_CORRELATOR_START),$(CSC),$(SC_C)/plan.txt,$(SC_C)/reports,\
 	  SPARE_SDC=constraints/correlator_func.sdc RC_SCRIPT=flow/correlator/parasitics.tcl BLOCK_SLOW_LIBS=$(SC_QV)/quarter_slow.lib \
-	  SPARE_BRANCHES=1)
+	  SPARE_BRANCHES=1 SPARE_BRANCH_SLEW_NS=$(SC_BRANCH_SLEW))
 	$(call to_def,$(CSC)/spare_grt.odb,$@)
 
 $(SC_C)/stamps/route: $(SC_C)/grt.def flow/spare/route.tcl FORCE

@@ -123,14 +123,27 @@ proc pin_slack {inst pin kind} {
     return $slack
 }
 
+proc pin_slew {inst pin} {
+    set sta_inst [sta::find_instance [$inst getName]]
+    if {$sta_inst eq "NULL" || $sta_inst eq ""} { error "no timing instance [$inst getName]" }
+    set sta_pin [$sta_inst find_pin $pin]
+    if {$sta_pin eq "NULL" || $sta_pin eq ""} { error "no timing pin [$inst getName]/$pin" }
+    set slew [get_property $sta_pin slew_max]
+    if {![string is double -strict $slew]} { error "no slew at [$inst getName]/$pin: $slew" }
+    return $slew
+}
+
 set fanout_limit 8
 set branches [expr {[info exists ::env(SPARE_BRANCHES)] && $::env(SPARE_BRANCHES)}]
+set branch_slew [expr {[info exists ::env(SPARE_BRANCH_SLEW_NS)] ? $::env(SPARE_BRANCH_SLEW_NS) : 0.0}]
+set slow_branches 0
 set leaves {}
 set tight_leaves 0
 foreach net [$block getNets] {
     set name [$net getName]
     if {![string match [expr {$branches ? "clknet_*" : "clknet_leaf_*"}] $name]} continue
     set sinks {}
+    set sink_pins {}
     set driver NULL
     set registers_only 1
     set buffers_too 1
@@ -146,6 +159,7 @@ foreach net [$block getNets] {
             if {![string match "sg13g2_buf_*" $cell]} { set buffers_too 0 }
         }
         lappend sinks [$iterm getInst]
+        lappend sink_pins [list [$iterm getInst] [[$iterm getMTerm] getName]]
     }
     if {$driver eq "NULL" || [llength $sinks] >= $fanout_limit} continue
     regexp {_([0-9]+)$} [$driver getName] -> strength
@@ -156,6 +170,18 @@ foreach net [$block getNets] {
     if {$registers_only} {
         set kind($net) leaf
     } elseif {$branches && $buffers_too && $strength >= 8} {
+        # A long trunk's far end has slews that a buffer takes and a
+        # register's clock pin may not (the sign-off's 150 ps): a branch is
+        # taken only where every sink's slew at the slow corner is under
+        # the bound
+        set worst_slew 0.0
+        foreach sink_pin $sink_pins {
+            set worst_slew [expr {max($worst_slew, [pin_slew {*}$sink_pin])}]
+        }
+        if {$worst_slew >= $branch_slew} {
+            incr slow_branches
+            continue
+        }
         set kind($net) branch
     } else {
         continue
@@ -196,6 +222,7 @@ foreach net [$block getNets] {
     lappend leaves $net
 }
 note "clock nets with room: [llength $leaves], and $tight_leaves more left out for their sinks' slack"
+if {$branches} { note "branches left out for their sinks' slew: $slow_branches" }
 
 proc nearest_sink {net x y} {
     upvar #0 leaf_places leaf_places
