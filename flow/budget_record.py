@@ -62,6 +62,8 @@ def parse_line(report, line):
         report[key] = words[1:]
     elif key == "unannotated_drivers":
         report["unannotated"] = words[2:]
+    elif key == "open_outputs":
+        report["open_outputs"] = int(words[1])
     elif key == "latches":
         report["latches"] = [word.strip("{}") for word in words[2:]]
     elif key == "clock_mean":
@@ -145,7 +147,8 @@ def read_report(path, mode, corner, checks):
         if not parsed:
             raise RecordError(f"{path}: unparsed line: {line}")
 
-    for key in ("corner", "mode", "checks", "instances", "ungrouped", "netlists", "parasitics", "unannotated", "latches"):
+    for key in ("corner", "mode", "checks", "instances", "ungrouped", "netlists", "parasitics", "unannotated", "open_outputs",
+                "latches"):
         if key not in report:
             raise RecordError(f"{path}: no '{key}' line")
     if report["corner"] != [corner] or report["mode"] != [mode] or tuple(report["checks"]) != checks:
@@ -584,7 +587,9 @@ def write_record(args, reports, delays, shift_delays, rebudget, sources, revisio
             x {signoff_units['fast'][0]:g} and x {signoff_units['fast'][1]:g} at fast, read from its SPEF
             headers). The comparison is therefore made on flat sessions with the same scaling, and the flat
             slack at maximum or minimum RC is given beside it."""),
-        paragraph("Every driven net has parasitics, and every pin that the SPEF files name is in the netlists."
+        paragraph(("Every driven net has parasitics, and every pin that the SPEF files name is in the netlists."
+                   + (f""" {func_slow['open_outputs']} outputs are on no net (the spare cells' outputs, left open for
+                   a metal fix); they have no wire and no load to time.""" if func_slow["open_outputs"] else ""))
                   if not func_slow["unannotated"] else
                   f"""The nets of {len(func_slow['unannotated'])} drivers have no parasitics and are timed without
                   wires: {', '.join(f'``{driver}``' for driver in func_slow['unannotated'][:10])}."""),

@@ -53,9 +53,18 @@ note "instances $instances"
 
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set unannotated {}
+set open_outputs {}
 foreach {line driver} [regexp -all -inline -line {^ (\S+)$} $annotation] {
+    # An output on no net (a spare cell's, left open for a metal fix) has
+    # no wire to annotate and no load to time
+    set pin [get_pins -quiet $driver]
+    if {[llength $pin] == 1 && [llength [get_nets -quiet -of_objects $pin]] == 0} {
+        lappend open_outputs $driver
+        continue
+    }
     lappend unannotated $driver
 }
+note "open_outputs [llength $open_outputs]"
 note "unannotated_drivers [llength $unannotated] $unannotated"
 
 proc scope_of {name} {
