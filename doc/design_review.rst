@@ -249,10 +249,11 @@ E2     low       A core reset asserted within the    None. The assertion of the 
                  setup and hold window of the        core reset is asynchronous, as  simulation with delays,
                  ``clk`` edge that loads the reply   in release 1.1. A reset         which is not run
                  can leave each reply bit and the    synchronized in its assertion
-                 flag at its old or its new value;   too would close it.
-                 with the flag set, nothing
-                 reloads the torn status. Shown
-                 only by forcing that state.
+                 flag at its old or its new value;   too would close it. Release
+                 with the flag set, nothing          1.3 maps that fix onto its
+                 reloads the torn status. Shown      spares without making it
+                 only by forcing that state.         (integration notes, section
+                                                     13.4).
 E3     low       With the flag unknown at power-up,  Fixed with E1: the flag is      ``make reply-window-reset-x``
                  status and read data stayed         known within two ``clk``        on the patched RTL and
                  unknown after the first reset in    edges of power-up, the reset    ``reply-window-reset-x-layout``

@@ -766,7 +766,7 @@ vias alone. It changes no function, port, pin, outline, budget or placement
 of an existing cell, and no scan chain. The spares stand in groups, each
 group the same mix of cells. Every input of a spare is tied to a tie cell of
 its own group, but for the spare flip-flops' clock pins, which are sinks of
-existing clock leaves. A fix cuts a spare's input from its tie and joins it
+existing clock nets. A fix cuts a spare's input from its tie and joins it
 to the design in metal.
 
 13.1 Group
@@ -835,9 +835,21 @@ clock in run 102). A leaf is left out where a flip-flop on it has less than
 paths that it launches, at the slow corner. ``ff_0`` takes a ``clk`` leaf
 and ``ff_1`` a ``ring_clk`` leaf within 35 um of the group's place, else the
 leaf whose branch beyond that distance, weighted by its driver's strength,
-is shortest, and the flip-flop stands up to 35 um toward it. No clock cell
-is added or moved. Every spare output is left open, and every spare and tie
-is marked not to be touched in the layout database.
+is shortest, and the flip-flop stands up to 35 um toward it. At the top,
+whose band over the quarters has few leaves with room, a net that drives
+clock buffers (and perhaps flip-flops) from an ``sg13g2_buf_8`` or
+``sg13g2_buf_16`` may take a spare flip-flop too, at three times a leaf's cost for its length beyond 35
+um, since all below it moves a little, and only where every sink's slew at
+the slow corner is under 0.150 ns: a long trunk's far end has slews that a
+buffer takes and a register's clock pin may not. In run 107 a top with
+leaves alone failed the sign-off's clock slew limit of 150 ps (199.5 ps at
+``spare_g07_ff_1``), and in run 111 one with any such net failed it too
+(378.8 ps at ``spare_g03_ff_1``, on a trunk of 1.7 mm); the slew bound left
+15 nets out. 34 of the top's 60 spare flip-flops stand on such nets and 26
+on leaves, the farthest 108.8 um from its net's nearest pin; all 56 of the quarter's stand on
+leaves. No clock cell is added, moved or resized. Every spare output is
+left open, and every spare and tie is marked not to be touched in the
+layout database.
 
 13.3 Places
 -----------
@@ -863,7 +875,11 @@ candidates reach is covered by the candidate that reaches the most registers
 still uncovered. Every group whose registers all keep another is dropped,
 and two groups whose registers one other candidate reaches become that one.
 The plan works to 135 um and 90 um, so that 15 um and 10 um are left for the
-shift of a group's place once its cells are set.
+shift of a group's place once its cells are set. Each cell stands within
+50 um of its group's planned place where a free site allows, else at the
+free site nearest to that place (one flip-flop of the top, 51.2 um out),
+and the check fails a group whose cells stand more than 60 um from the
+mean of their centres.
 
 The following table gives the plan of each level (run 103).
 
@@ -908,8 +924,9 @@ The fix closes E2 for the status and the flag. The read data can still tear,
 since its sources are cleared by the core reset, and a reply loaded at the
 first edge of a reset then reports 0x01 with the register's reset value,
 which interface section 5.1 would have to add. The following table maps the
-fix onto the final layouts of run 106 (quarter) and run 107 (top), from their
-DEF files and netlists. It has not been made, routed or timed.
+fix onto the final layouts of run 110, from their DEF files and netlists;
+``make spare-e2-wires`` gives the wire lengths, centre to centre and
+Manhattan. The fix has not been made, routed or timed.
 
 ===============================  ==================================  ==================================
 Item                             Quarter                             Top
@@ -930,8 +947,8 @@ Clock                            none; ``spare_g11_ff_0`` is on      none; ``spa
                                  free-running)                       free-running)
 Scan                             off the chains, as a                off the chains, as a
                                  synchronizer's first stage          synchronizer's first stage
-Longest new wire                 117.3 um, multiplexer to            140.3 um, multiplexer to
-                                 ``u_request_sync.first_stage``      ``eco_rw_232``
+Longest new wire                 118.0 um, multiplexer to            142.5 um, multiplexer to
+                                 ``busy_cycles[1]``                  ``eco_rw_232``
 ===============================  ==================================  ==================================
 
 At the top, ``eco_rw_5`` and its buffer ``eco_rw_repair_16`` are left
@@ -985,7 +1002,7 @@ The following table gives what an integrator of release 1.2 must take over.
 Item                            Release 1.3
 ==============================  =================================================
 Ports, pins, pin order          unchanged; the spare quarter's LEF equals release
-                                1.2's but for obstructions and antenna figures
+                                1.2's but for obstructions
                                 (``make spare-views-quarter`` compares them), and
                                 both spare sign-offs keep ports, pins, pin order
                                 and outline frozen
@@ -993,8 +1010,8 @@ Outlines, placement, budgets    unchanged; no cell of release 1.2 moved or
                                 changed, and the spares stand in former filler
                                 sites
 Function, clock trees, chains   unchanged; the spare flip-flops are sinks of
-                                existing clock leaves, held in reset, and on no
-                                chain
+                                existing clock nets (no clock cell added, moved
+                                or resized), held in reset, and on no chain
 Quarter timing views            rewritten from the spare quarter
 Quarter netlist, SPEF, GDS      from the spare quarter
 Top GDS and netlist             from the spare top, with the spare quarter merged

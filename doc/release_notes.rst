@@ -7,6 +7,135 @@ Stub correlator: release notes
 ###############################
 
 ===================================
+Stub correlator: release 1.3
+===================================
+
+1 What changed and why
+======================
+
+Release 1.3 has one job: spare cells in the base layers of both levels, so
+that a later fix can be made in metal and vias alone. Release 1.2 had none,
+so its ECO ``reply_window`` had to add cells, and in the quarter its new
+cells landed up to 182 um from their pins. The spares are added to release
+1.2's routed databases; no function changes (``runs/011_release_1_3.rst``).
+
+- Each group holds 16 cells: a scan flip-flop with reset for ``clk`` and one
+  for ``ring_clk``, an inverter, a buffer, a delay cell, a clock buffer,
+  NAND, NOR, XOR, MUX2, AOI21 and OAI21, and two tie-low and two tie-high
+  cells that every spare input is tied to (integration notes, section 13).
+  The quarter has 28 groups (448 cells, 1.52% of its placed cells), the top
+  30 (480 cells, 2.05%). Every flip-flop, latch and clock gate has a group
+  within 150 um, every register of ``register_port`` two within 100 um, and
+  every quarter port group one within 150 um (``make spare-distance``).
+- A spare flip-flop's reset is held and its scan input and enable tied low,
+  so it is on no chain (specification section 7); its clock pin is a sink of
+  an existing clock net with room under the fanout limit of 8, since the
+  sign-off's ``constrained`` check fails an unclocked register (design review
+  S1). No clock cell was added, moved or resized.
+- A review of the plan, by hunting late fixes that these spares could not
+  serve, gave design review rows S1 to S12; the plan follows them or lists
+  the fixes that stay base-layer ECOs (integration notes, section 13.5).
+- The fix of design review E2 is mapped onto the spares of both levels,
+  without being made (integration notes, section 13.4).
+- Each level's spare list (instance, cell, group, place, tied pins) is in
+  the package of ``make handoff``.
+
+Unchanged: ports, pins, pin order, outlines, budgets, constraints, placement
+of every cell of release 1.2, the clock trees, the scan chains, the stub
+latency of 18 cycles and every behaviour of ``doc/interface.rst``. Release
+1.2's patches, flows and configurations are as released, and make builds
+release 1.2's layouts and release 1.1's byte for byte (quarter DEF SHA-256
+``c6f7b383bd1b9a4d`` and ``02de4d9cb4096ac1``, top ``ecff6d0ff2be241e`` and
+``374205d93d253066``). Releases 1.0, 1.1 and 1.2 stay buildable from
+commits ``c44cc50``, ``c4e2123`` and ``718aa87``, and their notes follow
+below as they were.
+
+2 Figures at release
+====================
+
+The following table gives the main figures of release 1.3 against release
+1.2's, with the run that gave each.
+
+====================================  ======================  ======================  =========
+Figure                                Release 1.2             Release 1.3             Runs
+====================================  ======================  ======================  =========
+Quarter whole sign-off                SIGNOFF PASS, 31        SIGNOFF PASS, 30        094, 113
+                                      checks                  checks (``lock`` and
+                                                              ``record`` not
+                                                              applicable in a clean
+                                                              checkout)
+Quarter release run                   SIGNOFF PASS, 32        SIGNOFF PASS, 32        096, 115
+Top whole sign-off                    SIGNOFF PASS, 31        SIGNOFF PASS, 30        095, 113
+                                      checks                  checks (as above)
+Top release run                       SIGNOFF PASS, 32        @TOPREL@                098, 116
+Quarter setup / hold slack            +0.0375 / +0.0208 ns    +0.0367 / +0.0215 ns    094, 113
+Top setup / hold slack                0.000 (latches) /       0.000 (latches) /       095, 113
+                                      +0.0716 ns              +0.0711 ns
+Flat timing, 4 placements             passes                  passes                  097, 114
+Smallest margin to the budget         +0.053 ns               +0.043 ns               097, 114
+Quarter / top static IR drop          0.217% / 0.316%         0.22% / 0.317%          094, 095;
+                                                                                      113
+Quarter / top power (workload)        16.880 / 84.338 mW      17.023 / 85.059 mW      094, 095;
+                                                                                      113
+Spare cells and ties, quarter / top   none                    448 / 480 (28 and 30    103, 113
+                                                              groups)
+Share of placed cells, quarter / top  -                       1.52% / 2.05%           103
+Utilization (flow), quarter / top     0.546 / 0.464           0.551 / 0.465           091, 092;
+                                                                                      111, 112
+Farthest register from a group,       -                       141.2 / 139.3 um        113
+quarter / top                                                 (limit 150)
+Stricter antenna deck, quarter / top  not run / not run       0 / 0 markers           117
+====================================  ======================  ======================  =========
+
+Where a figure moved: the 0.14 mW of each quarter and 0.12 mW of the top's
+own logic are the clock pins of the spare flip-flops, which are sinks of
+live clock nets (design review S1). The top's spare flip-flops on nets
+that drive clock buffers delay the quarters' clock pins by 17 to 33 ps,
+which takes 10 ps of the hold margin of ``u_quarter_2``'s neighbour hit
+inputs to the budget (``runs/011_release_1_3.rst``, section 4). Setup and
+hold move by less than 1 ps.
+
+The job's own figures, from the sign-off's ``frozen`` check against
+release 1.2's routed database, each equal to or within the goal set from
+the plan before the layout runs:
+
+==================  ===============  =============  ===============  =============
+Figure              Quarter (113)    Goal           Top (113)        Goal
+==================  ===============  =============  ===============  =============
+Cells added         448              448            480              480
+Cells removed       0                0              0                0
+Cells moved         0                0              0                0
+Cells resized       0                0              0                0
+Nets rerouted       378              at most 1,064  313              at most 1,140
+==================  ===============  =============  ===============  =============
+
+The design, flow and constraints of release 1.3 are those of commit
+``1e951b7``; the commits after it change only documents and run records.
+@CLEAN2NOTE@ The package of ``make handoff`` holds the files of release
+1.0's list, from the spare layouts, and both spare lists; the quarter's views
+of release 1.3 are also kept in ``handoff/spare_cells/``.
+
+3 Still open
+============
+
+- Design review E2: a core reset asserted within the setup and hold window
+  of the ``clk`` edge that loads a reply can leave a torn reply and a set
+  flag. Release 1.3 maps its fix onto the spares of both levels
+  (integration notes, section 13.4); the fix itself is the next release's
+  job. Gate-level simulation with delays was not run.
+- Design review E8, as in release 1.2.
+- Design review S12: the top's ``u_core_reset`` first stage is on scan
+  chain 7; no chain was changed.
+- The top's spare flip-flops on nets that drive clock buffers shift the
+  quarters' clock arrival by up to 33 ps; keeping nets above a quarter's or
+  an SRAM's clock pin free of spares was not tried.
+- Not run: the kit's extra rule decks on the top (``make spare-min-area``
+  checks their minimum-area rules over the merged GDS), density checks at
+  both levels, and the inside of the SRAMs.
+- Four mutants survive the testbench, as in releases 1.1 and 1.2 (the same
+  counts at both levels).
+
+===================================
 Stub correlator: release 1.2
 ===================================
 

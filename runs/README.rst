@@ -121,12 +121,34 @@ Run    Level       S       Stage      WNS ns  TNS ns  Hold    Overflow  DRC  Cel
 097    flat        6       flat       -0.000  0       +0.042  -         -    -          -      flat and budget pass, margin +0.053
 098    correlator  6       release    0.000   0       +0.072  -         0    23,372     0.464  SIGNOFF PASS (32 checks), 40 min
 099    both        6       release    +0.038  0       +0.021  0         0    -          -      clean checkout, make signoff 110 min
+100    both        6       plan       -       -       -       -         -    -          -      first spare plan, 30 groups of 15; review S1-S11
+101    quarter     6       eco        -       -       -       -         -    -          -      route without Liberty: 34,463 markers
+102    quarter     6       eco        +0.070  0       -       -         -    -          -      spares on buffer nets; SRAM clock +0.052
+103    both        6       plan       -       -       -       -         -    -          -      final plan, 28 and 30 groups of 16
+104    quarter     6       eco        -       -       -       -         -    -          -      netlist unreadable (tie net names)
+105    quarter     6       sign-off   -       -       -       -         -    -          -      clock slew 164 ps at spare_g10_ff_0
+106    quarter     6       sign-off   +0.031  0       +0.022  -         0    29,874     0.551  slack-aware leaves; partial pass
+107    correlator  6       sign-off   -       -       -       -         -    -          -      leaves alone: clock slew 199.5 ps
+108    quarter     6       sign-off   -       -       -       -         -    -          -      whole run stopped by a second make
+109    quarter     6       sign-off   -       -       -       -         -    -          -      whole run cut off with the machine
+110    both        6       eco        -       -       -       -         0    -          -      rebuilt; distance fails, spread 63.4 um
+111    quarter     6       eco        +0.122  0       +0.019  0 (grt)   0    29,874     0.551  site bound; partial sign-off pass
+111    correlator  6       sign-off   -       -       -       -         -    -          -      clock slew 378.8 ps on a trunk
+112    correlator  6       eco        -0.000  0       +0.019  0 (grt)   0    23,857     0.465  branch slew bound; clocks pass
+113    quarter     6       sign-off   +0.037  0       +0.021  -         0    29,874     0.551  SIGNOFF PASS (30 checks), clean checkout
+113    correlator  6       sign-off   0.000   0       +0.071  -         0    23,857     0.465  SIGNOFF PASS (30 checks), levels
+114    flat        6       flat       -0.000  0       +0.043  -         -    -          -      flat and budget pass, margin +0.043
+115    quarter     6       release    +0.037  0       +0.021  -         0    29,874     0.551  SIGNOFF PASS (32 checks)
+116    correlator  6       release    0.000   0       +0.071  -         0    23,857     0.465  @TOPRELROW@
+117    both        6       antenna    -       -       -       -         0    -          -      strict antenna deck, 0 markers
+118    both        6       release    +0.037  0       +0.021  0         0    -          -      @CLEAN2ROW@
 =====  ==========  ======  =========  ======  ======  ======  ========  ===  =========  =====  ========================================
 
 Cells of a placed run count every instance but fill and taps. Run 002 had
 -0.834 to -1.666 ns over three seeds. Runs 013 to 041 are recorded in
 ``007_first_pass.rst``, runs 042 to 068 in ``008_closure.rst``, runs 069 to
-086 in ``009_release_1_1.rst``, runs 087 to 099 in ``010_release_1_2.rst``. From run 071 on, the top's flow rows time
+086 in ``009_release_1_1.rst``, runs 087 to 099 in ``010_release_1_2.rst``,
+runs 100 to 118 in ``011_release_1_3.rst``. From run 071 on, the top's flow rows time
 the quarters with their views held to the port budgets
 (``009_release_1_1.rst``), so their WNS is the slack against the budget. The
 WNS of an ``eco`` row is the ECO's own timing at the sign-off's slow-corner

@@ -59,3 +59,33 @@ quarter_reply_window,setup_slack_ns,0.037547
 quarter_reply_window,synth_cells,22454
 quarter_reply_window,timed_endpoints,20981
 quarter_reply_window,wire_length_um,2.49899e+06
+quarter_spare_cells,bench_l1_rate_khz,750
+quarter_spare_cells,bench_stub_latency_cycles,18
+quarter_spare_cells,cell_area_um2,467239
+quarter_spare_cells,core_area_um2,1.39199e+06
+quarter_spare_cells,die_area_um2,1.3921e+06
+quarter_spare_cells,excepted_endpoints,6910
+quarter_spare_cells,exceptions,18
+quarter_spare_cells,hold_slack_ns,0.021454
+quarter_spare_cells,max_delays_ns,17.833
+quarter_spare_cells,period_ns,8.333
+quarter_spare_cells,power_mw,17.023
+quarter_spare_cells,setup_slack_ns,0.0367
+quarter_spare_cells,synth_cells,22454
+quarter_spare_cells,timed_endpoints,20981
+quarter_spare_cells,wire_length_um,2.50676e+06
+correlator_spare_cells,bench_l1_rate_khz,750
+correlator_spare_cells,bench_stub_latency_cycles,18
+correlator_spare_cells,cell_area_um2,435481
+correlator_spare_cells,core_area_um2,1.32451e+07
+correlator_spare_cells,die_area_um2,1.32451e+07
+correlator_spare_cells,excepted_endpoints,7824
+correlator_spare_cells,exceptions,16
+correlator_spare_cells,hold_slack_ns,0.071126
+correlator_spare_cells,max_delays_ns,8.333
+correlator_spare_cells,period_ns,8.333
+correlator_spare_cells,power_mw,85.0593
+correlator_spare_cells,setup_slack_ns,0
+correlator_spare_cells,synth_cells,11350
+correlator_spare_cells,timed_endpoints,28539
+correlator_spare_cells,wire_length_um,5.5265e+06
