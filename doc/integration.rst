@@ -1012,6 +1012,12 @@ Outlines, placement, budgets    unchanged; no cell of release 1.2 moved or
 Function, clock trees, chains   unchanged; the spare flip-flops are sinks of
                                 existing clock nets (no clock cell added, moved
                                 or resized), held in reset, and on no chain
+Clock arrival at the quarters   up to 19 ps later on ``clk`` (``u_quarter_2``)
+                                and 28 to 35 ps later on ``ring_clk`` (but for
+                                ``u_quarter_3``) in the top, since 34 of its
+                                spare flip-flops load nets that drive clock
+                                buffers; flat timing and the budget gate pass
+                                (run 114)
 Quarter timing views            rewritten from the spare quarter
 Quarter netlist, SPEF, GDS      from the spare quarter
 Top GDS and netlist             from the spare top, with the spare quarter merged

@@ -67,7 +67,7 @@ Quarter whole sign-off                SIGNOFF PASS, 31        SIGNOFF PASS, 30  
 Quarter release run                   SIGNOFF PASS, 32        SIGNOFF PASS, 32        096, 115
 Top whole sign-off                    SIGNOFF PASS, 31        SIGNOFF PASS, 30        095, 113
                                       checks                  checks (as above)
-Top release run                       SIGNOFF PASS, 32        @TOPREL@                098, 116
+Top release run                       SIGNOFF PASS, 32        SIGNOFF PASS, 32        098, 116
 Quarter setup / hold slack            +0.0375 / +0.0208 ns    +0.0367 / +0.0215 ns    094, 113
 Top setup / hold slack                0.000 (latches) /       0.000 (latches) /       095, 113
                                       +0.0716 ns              +0.0711 ns
@@ -90,10 +90,12 @@ Stricter antenna deck, quarter / top  not run / not run       0 / 0 markers     
 Where a figure moved: the 0.14 mW of each quarter and 0.12 mW of the top's
 own logic are the clock pins of the spare flip-flops, which are sinks of
 live clock nets (design review S1). The top's spare flip-flops on nets
-that drive clock buffers delay the quarters' clock pins by 17 to 33 ps,
+that drive clock buffers delay the quarters' clock pins by 17 to 35 ps,
 which takes 10 ps of the hold margin of ``u_quarter_2``'s neighbour hit
-inputs to the budget (``runs/011_release_1_3.rst``, section 4). Setup and
-hold move by less than 1 ps.
+inputs to the budget (``runs/011_release_1_3.rst``, section 4). In the
+flat run, scan inputs of two quarter leaves that gained spare flip-flops
+lost 10 ps of hold at the fast corner (+0.084 ns). Setup and hold at
+sign-off move by less than 1 ps.
 
 The job's own figures, from the sign-off's ``frozen`` check against
 release 1.2's routed database, each equal to or within the goal set from
@@ -127,8 +129,11 @@ of release 1.3 are also kept in ``handoff/spare_cells/``.
 - Design review S12: the top's ``u_core_reset`` first stage is on scan
   chain 7; no chain was changed.
 - The top's spare flip-flops on nets that drive clock buffers shift the
-  quarters' clock arrival by up to 33 ps; keeping nets above a quarter's or
+  quarters' clock arrival by up to 35 ps; keeping nets above a quarter's or
   an SRAM's clock pin free of spares was not tried.
+- The leaf filter of the spare flip-flops reads each sink's hold slack at
+  its data input, not at its scan input, where the flat run's worst quarter
+  hold now lies (+0.084 ns).
 - Not run: the kit's extra rule decks on the top (``make spare-min-area``
   checks their minimum-area rules over the merged GDS), density checks at
   both levels, and the inside of the SRAMs.

@@ -201,7 +201,7 @@ quarters and the top) were counted as drivers without parasitics, over the
 record's limit of 0. An output on no net has no wire and no load to time;
 commit ``1e951b7`` counts such outputs apart and names their number in the
 record, and the limit stays 0 for every driven net. Run 114, ``make
-spare-flat-timing RUN_NAME="run 114"`` on the same layouts and the top's
+spare-flat-timing RUN_NAME=114`` on the same layouts and the top's
 sign-off, then passed in every placement and both modes, and so did the
 budget gate:
 
@@ -242,14 +242,23 @@ Where a figure moved:
   spares take 122.2 uW, and the four quarters 0.57 mW of the top's 0.72 mW.
   A tied clock pin would save this power but fails the sign-off's
   ``constrained`` check (design review S1).
-- Setup in the quarter, -0.8 ps, on the same path as in release 1.2
-  (``phase[0]`` to ``u_slot_encoder.g_candidate[2].position[12][0]``); hold
-  at both levels moves by less than 1 ps.
+- Flat hold inside the quarters: the worst flip-flop endpoint moved from
+  +0.094 to +0.084 ns at the fast corner and from +0.358 to +0.274 ns at
+  the slow one. Both are scan inputs (``SCD``) of
+  ``u_hit_capture.visible_hits`` registers whose leaves gained spare
+  flip-flops (``clknet_leaf_99__00341_``, group g26, and
+  ``clknet_leaf_73__00341_``, group g19), so their capture clock comes
+  later. The leaf filter reads each sink's hold slack at ``D`` and not at
+  the scan input; the slack stays above the margin, and a later release can
+  read both.
+- Setup in the quarter moves by -0.8 ps (worst path ``phase[0]`` to
+  ``u_slot_encoder.g_candidate[2].position[12][0]``), and hold at both
+  levels by less than 1 ps.
 - The budget margin and the ``ring_clk`` spread: the top's 34 spare
   flip-flops on nets that drive clock buffers load the trunks ahead of the
   quarters' clock pins. ``u_quarter_2/clk`` arrives 17 ps later at the fast
   corner (1.562 to 1.579 ns in the flow's report) and 19 ps at the slow one,
-  and ``ring_clk`` at the quarters 28 to 33 ps later, but for
+  and ``ring_clk`` at the quarters 28 to 35 ps later, but for
   ``u_quarter_3``. A later capture clock in ``u_quarter_2`` takes 10 ps from
   the hold share of its neighbour hit inputs (+0.053 to +0.043 ns), and the
   ``ring_clk`` spread of the four placements grows from 0.024 to 0.069 ns,
@@ -261,7 +270,21 @@ figures in ``runs/signoff.csv``: SIGNOFF PASS with 32 checks passed and
 nothing open, ``lock`` and ``record`` among them (13 minutes, while run
 113's top sign-off ran). Run 116 is the top's, with ``levels`` on run 115:
 
-@TOP_RELEASE@
+::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  frozen       8 of 8 items passed, 308 s
+    PASS  drc          3 of 3 items passed, 1945 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS correlator_spare_cells: 32 passed; not applicable: rebuilt, faults
+
+It took 32 minutes, with run 118 sharing the machine, and its figures equal
+run 113's. Run 114's flat timing read this run's timing reports. After
+these runs, the reason of the top configuration's ``[frozen]`` table was
+reworded to name the clock nets that drive buffers as well as leaves; no
+setting changed.
 
 Run 117: the stricter antenna deck (``make spare-antenna-strict-quarter`` and
 ``spare-antenna-strict-correlator``) found no marker on either spare GDS,
@@ -282,10 +305,12 @@ Run 118: @CLEAN2@
   levels (integration notes, section 13.4) and was not made, routed or
   timed. Gate-level simulation with delays was not run.
 - The top's spare flip-flops on nets that drive clock buffers shift the
-  quarters' clock arrival by up to 33 ps (``ring_clk``) and took 10 ps of
+  quarters' clock arrival by up to 35 ps (``ring_clk``) and took 10 ps of
   the budget margin. A later release can keep nets above a quarter's or an
   SRAM's clock pin free of spares, at the cost of longer clock spurs in the
   band over the quarters; it was not tried.
+- The leaf filter reads a sink's hold slack at ``D`` and not at its scan
+  input (section 4).
 - The spares cost 0.14 mW in each quarter and 0.12 mW in the top's own
   logic, in their flip-flops' clock pins.
 - Design review S12: the top's ``u_core_reset`` first stage sits on scan

@@ -139,7 +139,7 @@ Run    Level       S       Stage      WNS ns  TNS ns  Hold    Overflow  DRC  Cel
 113    correlator  6       sign-off   0.000   0       +0.071  -         0    23,857     0.465  SIGNOFF PASS (30 checks), levels
 114    flat        6       flat       -0.000  0       +0.043  -         -    -          -      flat and budget pass, margin +0.043
 115    quarter     6       release    +0.037  0       +0.021  -         0    29,874     0.551  SIGNOFF PASS (32 checks)
-116    correlator  6       release    0.000   0       +0.071  -         0    23,857     0.465  @TOPRELROW@
+116    correlator  6       release    0.000   0       +0.071  -         0    23,857     0.465  SIGNOFF PASS (32 checks), 32 min
 117    both        6       antenna    -       -       -       -         0    -          -      strict antenna deck, 0 markers
 118    both        6       release    +0.037  0       +0.021  0         0    -          -      @CLEAN2ROW@
 =====  ==========  ======  =========  ======  ======  ======  ========  ===  =========  =====  ========================================

@@ -110,7 +110,7 @@ gds   = "build/spare_cells/correlator/layout.gds"
 [frozen]
 start  = "build/reply_window/correlator/layout.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "netlist", "clock_tree"]
-reason = "release 1.3 only adds spare groups, each cell and tie net named spare_*; their inputs are tied in their group but for the spare flip-flops' clock pins, which join clock leaves with room as added sinks, and their outputs are open; no other cell or connection of release 1.2 changes (integration notes, section 13)"
+reason = "release 1.3 only adds spare groups, each cell and tie net named spare_*; their inputs are tied in their group but for the spare flip-flops' clock pins, which join clock nets with room as added sinks (leaves, and nets that drive clock buffers where their sinks' slew allows), and their outputs are open; no other cell or connection of release 1.2 changes (integration notes, section 13)"
 except = ["spare_*"]
 
 # Goals from the plan (30 groups of 16 cells, 4 tie nets and 2 spare
