@@ -112,10 +112,14 @@ Nets rerouted       378              at most 1,064  313              at most 1,1
 ==================  ===============  =============  ===============  =============
 
 The design, flow and constraints of release 1.3 are those of commit
-``1e951b7``; the commits after it change only documents and run records.
-@CLEAN2NOTE@ The package of ``make handoff`` holds the files of release
-1.0's list, from the spare layouts, and both spare lists; the quarter's views
-of release 1.3 are also kept in ``handoff/spare_cells/``.
+``1e951b7``; the commits after it change only documents, run records and
+the wording of the reason of the top configuration's ``[frozen]`` table.
+From a clean checkout of commit ``62082af`` with an empty ``build/``,
+``make signoff`` rebuilt every layout byte for byte and passed in all 22
+steps in 45 minutes (run 119), and ``make handoff`` then wrote the package.
+The package of ``make handoff`` holds the files of release 1.0's list, from
+the spare layouts, and both spare lists; the quarter's views of release 1.3
+are also kept in ``handoff/spare_cells/``.
 
 3 Still open
 ============

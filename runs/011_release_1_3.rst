@@ -2,7 +2,7 @@
 .. 011_release_1_3.rst : release 1.3, spare cells in both levels
 .. ===========================================================================
 
-Runs 100 to 118: release 1.3, spare cells
+Runs 100 to 119: release 1.3, spare cells
 =========================================
 
 Release 1.2 signs off both levels without a spare cell, so every late fix
@@ -14,7 +14,7 @@ mapping are in integration notes section 13 and design review section 6;
 the scripts are in ``flow/spare/`` and the make rules in ``spare_cells.mk``.
 Release 1.2's patches, flows and configurations are as they were, and make
 still builds its layouts and release 1.1's byte for byte (runs 110, 113
-and 118).
+and 119).
 
 1 The plan and its review (runs 100 and 103)
 --------------------------------------------
@@ -152,7 +152,7 @@ repair needed. The picture of each routed layout is
 ``doc/quarter_spare_cells_spares.png`` and, for the top's east end where 19
 of its 30 groups stand, ``doc/correlator_spare_cells_spares.png``.
 
-4 Sign-off and release (runs 113 to 118)
+4 Sign-off and release (runs 113 to 119)
 ----------------------------------------
 
 Run 113: from a clean checkout of commit ``8bca133`` with an empty
@@ -296,7 +296,47 @@ not been run on release 1.2's top.
     ANTENNA STRICT 0 markers
     ANTENNA STRICT CHECK PASS
 
-Run 118: @CLEAN2@
+Run 118, a second timed ``make signoff`` from a clean checkout of commit
+``1e951b7``, and a CI run beside it, were cut off with the machine, which was
+replaced before either ended; neither left a result, and the build folders
+were lost with it.
+
+Run 119: from a clean checkout of commit ``62082af`` (the design, flow and
+constraints of ``1e951b7``) with an empty ``build/``, ``make signoff`` took
+2,712 s (45 minutes; layout steps at 8 threads, sign-off runs at 12
+workers), with CI of the same commit sharing the machine for its first 10
+minutes. All 22 steps passed, and both whole sign-offs end in SIGNOFF PASS
+with 30 checks, as in run 113:
+
+::
+
+    PASS  frozen       8 of 8 items passed, 161 s
+    PASS  lvs          10 of 10 items passed, 351 s
+    PASS  drc          3 of 3 items passed, 1230 s
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF PASS quarter_spare_cells: 30 passed; not applicable: lock, levels, faults, record
+    PASS  drc          3 of 3 items passed, 875 s
+    PASS  lvs          11 of 11 items passed, 878 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        10 of 10 items passed, 0 s
+    SIGNOFF PASS correlator_spare_cells: 30 passed; not applicable: lock, rebuilt, faults, record
+    BUDGET SMALLEST MARGIN +0.043 ns: func hold hit neighbour at u_quarter_2
+    FLAT PASS in every placement, both modes, setup at slow and hold at fast and slow
+
+Every layout came out byte for byte as before: release 1.1's (quarter DEF
+``02de4d9cb4096ac1``, top ``374205d93d253066``), release 1.2's
+(``c6f7b383bd1b9a4d``, ``ecff6d0ff2be241e``) and release 1.3's
+(``36825c641c30bd25``, ``6e013ac82782e835``), and the sign-off figures
+equal run 113's. The run took half of run 113's time because the rule decks
+ran in 1,230 s at the quarter and 875 s at the top, against 2,637 and 1,849
+s: the machine had been replaced since run 113, which shared it with the
+stricter antenna runs. ``make handoff`` then gathered the
+package there in 1 s, every input being built: 20 files, 388,372,726 bytes,
+``MANIFEST PASS``. The run rewrote two tracked files: ``runs/signoff.csv``
+with the same rows in another order, and ``runs/budget_record.rst`` with the
+run's name, its commit and the hashes of the top's timing reports, which
+hold the folder's absolute path; every figure of the record is unchanged, so
+neither file was taken back into the project.
 
 5 Not run, and what stays open
 ------------------------------

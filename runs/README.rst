@@ -141,14 +141,15 @@ Run    Level       S       Stage      WNS ns  TNS ns  Hold    Overflow  DRC  Cel
 115    quarter     6       release    +0.037  0       +0.021  -         0    29,874     0.551  SIGNOFF PASS (32 checks)
 116    correlator  6       release    0.000   0       +0.071  -         0    23,857     0.465  SIGNOFF PASS (32 checks), 32 min
 117    both        6       antenna    -       -       -       -         0    -          -      strict antenna deck, 0 markers
-118    both        6       release    +0.037  0       +0.021  0         0    -          -      @CLEAN2ROW@
+118    both        6       release    -       -       -       -         -    -          -      clean checkout, cut off with the machine
+119    both        6       release    +0.037  0       +0.021  0         0    -          -      clean checkout, make signoff 45 min
 =====  ==========  ======  =========  ======  ======  ======  ========  ===  =========  =====  ========================================
 
 Cells of a placed run count every instance but fill and taps. Run 002 had
 -0.834 to -1.666 ns over three seeds. Runs 013 to 041 are recorded in
 ``007_first_pass.rst``, runs 042 to 068 in ``008_closure.rst``, runs 069 to
 086 in ``009_release_1_1.rst``, runs 087 to 099 in ``010_release_1_2.rst``,
-runs 100 to 118 in ``011_release_1_3.rst``. From run 071 on, the top's flow rows time
+runs 100 to 119 in ``011_release_1_3.rst``. From run 071 on, the top's flow rows time
 the quarters with their views held to the port budgets
 (``009_release_1_1.rst``), so their WNS is the slack against the budget. The
 WNS of an ``eco`` row is the ECO's own timing at the sign-off's slow-corner
