@@ -223,7 +223,12 @@ Trigger in phase 1 or 2                 ignored
                                         p to p+2, which word 1 of later frames
                                         counts, and the ``l1_lane`` words of
                                         p+1 and p+2. Every other frame, queued
-                                        ones included, is exact
+                                        ones included, is exact. Pulses that
+                                        hold a read back past its frame's
+                                        crossing hold the frame back until its
+                                        strip word is stored, and the frames
+                                        queued behind it follow it
+                                        (specification 5.5)
 No ``crossing_sync``                    phase keeps counting
 Configuration write while data flows    applied at one ``clk`` edge; results of
                                         crossings sampled within eight crossings

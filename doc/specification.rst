@@ -106,6 +106,16 @@ level whose reset ends one cycle before or after the other's therefore
 samples the hits of the first crossing after the reset at the same edge,
 and a reset release one cycle apart between the levels changes nothing.
 
+Because the quarter's phase holds 2 in reset and while the top's launch
+register is still in reset, the quarter also samples the hits at edges that
+start no crossing of the top's: up to two before the first crossing after a
+core reset, and one after an out-of-step pulse. With each sample the quarter
+keeps whether ``crossing_phase`` showed the top in phase 2 in the cycle that
+the sampling edge ends, which is so only at an edge that ends a phase 2
+cycle of the top's. The merged flags (section 4.4) load only such a sample,
+and otherwise keep the sample before, so hits sampled at another edge never
+reach the stub lanes or the L1 lists.
+
 2.3 Resets
 ----------
 
@@ -423,7 +433,8 @@ the quarters capture it in the following cycle, which is their phase 1, and
 the strip SRAM is read in that cycle. An out-of-step ``crossing_sync`` pulse
 can delay the read to a later edge that starts phase 0, but never gives a
 trigger a second entry or read, never sends a read outside the quarters'
-phase 1 and never lets a read fill another frame's entry.
+phase 1, never lets a read fill another frame's entry and never lets a
+frame word leave before its data is in the entry (section 5.5).
 
 The latency register holds 9 bits and its reset value is 500 (12.5 us). The
 effective latency is the register's value, or 3 where the value is below 3.
@@ -444,13 +455,24 @@ counting the one being sent, and an entry is freed at the edge that loads
 the frame's last word into the lane register. Frames are sent back to back
 in order of acceptance, one 16-bit word per crossing, with ``l1_lane[15:8]``
 carrying the upper byte. The lanes carry the idle word 0x0000 between
-frames. A frame starts at the first crossing boundary at which its data is
-complete and the previous frame has ended. For a trigger accepted in
-crossing t, the frame's word 0 is loaded at the edge that starts crossing
+frames. The frame of a trigger accepted in crossing t starts at the first
+crossing boundary that is at least 4 + BROADCAST_EXTRA boundaries after the
+one that starts crossing t, at which the previous frame has ended and at
+which the strip word read for it is already in its entry (a frame flagged
+empty has none to wait for). In step the strip word is stored at edge 3t+7,
+so the frame's word 0 is loaded at the edge that starts crossing
 max(t + 4 + BROADCAST_EXTRA, s + F), where s is the previous frame's first
 crossing, and its entry is freed at the start of its last crossing. A
 trigger sampled in crossing t therefore finds the derandomizer full when six
 accepted frames have a last crossing later than t.
+
+Out-of-step pulses that take away every edge that starts phase 0 for
+several crossings hold the read back (section 5.4) while the boundaries go
+on. The frame then waits for its strip word, which is stored four edges
+after the read leaves, and the frames queued behind it follow it. Word 2
+leaves two boundaries and the first list word six boundaries after word 0,
+and boundaries are two cycles or more apart, so every list word is stored
+at least six cycles before it is sent.
 
 The frame has F = 6 + 4W words, where W = ceil((10S + 5) / 16) words carry
 one quarter's used list bits (W = 5 and F = 26 at S = 6).

@@ -65,6 +65,7 @@ module derandomizer
   logic [63:0]                         entry_strip   [FRAMES];
   logic [QUARTERS*LIST_BITS-1:0]       entry_list    [FRAMES];
   logic [FRAME_WORDS-1:0][15:0]        entry_frame   [FRAMES];
+  logic [FRAMES-1:0]                   entry_filled;
   logic [15:0]                         frame_word;
 
   assign boundary = phase == 2'd2;
@@ -109,6 +110,19 @@ module derandomizer
         strip <= 64'd0;
       end else begin
         strip <= strip_word;
+      end
+    end
+
+    // The strip word is in the entry, or the entry needs none (no read).
+    // Set at the strip word's load, since the read that brings it can leave
+    // later than the entry is taken.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_filled[entry] <= 1'b0;
+      end else if (boundary && accepted && tail == ENTRY_BITS'(entry)) begin
+        entry_filled[entry] <= !accepted_read;
+      end else if (strip_loaded && read_entry == ENTRY_BITS'(entry)) begin
+        entry_filled[entry] <= 1'b1;
       end
     end
 
@@ -199,9 +213,18 @@ module derandomizer
   // --------------------------------------------------------------------------
   // Frame sender, one word at every crossing boundary
   // --------------------------------------------------------------------------
+  // A frame starts once READY_DELAY boundaries have passed since its entry was
+  // taken, the frame before it has ended and its strip word is in the entry.
+  // In step the strip word is stored at edge 3t+7, before the frame can start.
+  // Out-of-step pulses that take away every edge that starts phase 0 for
+  // several crossings hold the read back while the boundaries go on, and the
+  // frame then waits for the strip word. Word 2 is loaded two boundaries and
+  // the first list word six boundaries after word 0, and boundaries are two
+  // cycles or more apart, so the list words, stored at most six edges after
+  // the strip word, are in the entry before they are sent.
   assign ready      = accept_history[READY_DELAY-1];
   assign sending    = next_word != '0 && next_word != AFTER_LAST;
-  assign start      = !sending && (ready_count != 3'd0 || ready);
+  assign start      = !sending && (ready_count != 3'd0 || ready) && entry_filled[head];
   assign freeing    = sending && next_word == LAST_WORD;
   assign word_index = start ? '0 : next_word;
 
@@ -273,5 +296,12 @@ module derandomizer
   // The accept rule never lets a trigger into a full derandomizer
   a_no_overrun : assert property (@(posedge clk) disable iff (!rst_n)
     !(boundary && accepted) || occupancy < 3'(FRAMES));
+
+  // No data word of a frame is loaded into the lane before it is stored
+  a_strip_in_time : assert property (@(posedge clk) disable iff (!rst_n)
+    !(strip_loaded && read_entry == head && (start || sending)));
+
+  a_list_in_time : assert property (@(posedge clk) disable iff (!rst_n)
+    !(return_valid && fill_entry == head && sending && next_word >= INDEX_BITS'(LIST_FIRST)));
 
 endmodule

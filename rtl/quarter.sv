@@ -85,10 +85,23 @@ module quarter
 
   // Load enables, bit k high in the cycle before the edge that starts phase k
   logic [2:0] enter_phase;
+  logic       top_phase2;
+  logic       sample_on_boundary;
+  logic       merge_load;
 
   assign enter_phase[0] = phase == 2'd2;
   assign enter_phase[1] = phase == 2'd0;
   assign enter_phase[2] = phase == 2'd1;
+
+  // crossing_phase is the top's phase plus one, so 0 means the top is in
+  // phase 2 and the next edge ends its phase 2 cycle. The quarter's phase
+  // holds 2 in reset and while the top's launch register is in reset, so the
+  // hits can be sampled at edges that start no crossing of the top's after a
+  // core reset. Such a sample never reaches the merged flags: they load only
+  // a sample taken at an edge that ended a phase 2 cycle of the top's, and
+  // otherwise hold (specification section 2.2).
+  assign top_phase2 = crossing_phase == 2'd0;
+  assign merge_load = enter_phase[0] && sample_on_boundary;
 
   // A broadcast reserve register moves the capture and every later stage
   // of the stub path one edge on. The L1 write stays at the phase 1 edge.
@@ -187,10 +200,12 @@ module quarter
     .rst_n        (core_rst_n),
     .test_mode    (test_mode),
     .load         (enter_phase[0]),
+    .top_phase2   (top_phase2),
     .hit          (hit),
     .hit_west     (hit_west),
     .hit_east     (hit_east),
-    .visible_hits (visible_hits)
+    .visible_hits (visible_hits),
+    .on_boundary  (sample_on_boundary)
   );
 
   // Rows take every sixteenth bit of the column-major hit and mask vectors
@@ -215,7 +230,7 @@ module quarter
     .clk       (clk),
     .rst_n     (core_rst_n),
     .test_mode (test_mode),
-    .load      (enter_phase[0]),
+    .load      (merge_load),
     .flags     (flags),
     .present   (present),
     .offset    (offset)
