@@ -76,7 +76,9 @@
       "+case=reply_reset",
       "+case=reply_window",
       "+case=sync_l1",
-      "+case=sync_random"
+      "+case=sync_random",
+      "+case=reset_hits",
+      "+case=sync_train"
     ]
   },
   "spec": "doc/specification.rst",

@@ -33,6 +33,8 @@ LATENCY_RESET         = 500
 DERANDOMIZER_FRAMES   = 6
 FRAME_START_DELAY     = 4
 BROADCAST_EXTRA       = 0
+STRIP_STORE_DELAY     = 4
+READ_EDGE_DELAY       = 2
 HEADER_MARK           = 0xA
 EMPTY_COUNT_LIMIT     = 512
 COUNTER_SATURATION    = 255
@@ -561,7 +563,6 @@ class Stimulus:
     core_resets: list = field(default_factory=list)
     writes: list = field(default_factory=list)
     uncertain: set = field(default_factory=set)
-    quarter_reset_offset: int = 0
 
 
 @dataclass
@@ -574,6 +575,14 @@ class Frame:
     words: list
     certain: bool = True
     free: set = field(default_factory=set)
+    start_free: bool = False
+    start_held: bool = False
+    index: int = 0
+    reserve_index: int = 0
+
+    @property
+    def last_index(self):
+        return self.index + len(self.words) - 1
 
 
 # ---------------------------------------------------------------------------
@@ -621,10 +630,8 @@ class Control:
     register during that cycle.
     """
 
-    def __init__(self, cycles, sync, core_resets, extra_sync=(),
-                 quarter_reset_offset=0):
+    def __init__(self, cycles, sync, core_resets, extra_sync=()):
         self.cycles = cycles
-        self.quarter_reset_offset = quarter_reset_offset
         self.in_reset = [False] * cycles
         self.resets = []
         for crossing_number, phase, length in core_resets:
@@ -686,6 +693,11 @@ class Control:
             self.sync_errors[cycle] = errors
             self.aligned[cycle] = aligned
 
+        self.boundaries = [edge for edge in range(1, cycles)
+                           if self.phase[edge - 1] == 2
+                           and not self.in_reset[edge - 1]
+                           and not self.in_reset[edge]]
+
         self._reset_windows()
         self._pulse_windows()
 
@@ -708,13 +720,13 @@ class Control:
                 end = 3 * (aligning // 3) + 2
             self.disturbed.append((start, end))
 
-            # The quarter's phase holds 2 in reset, so it can take hits at
-            # its own first load and the two edges after it, and the hits
-            # of the crossing that they fall in can reach the stub lanes.
-            # The quarters' first load is quarter_reset_offset cycles after
-            # the top's.
-            quarter_load = first_load + self.quarter_reset_offset
-            self.last_empty.append(quarter_load // 3 - 1)
+            # Only hits sampled at a boundary of the top's reach the merged
+            # flags, whichever level leaves reset first, so the lanes stay
+            # empty up to the crossing before the one sampled at the first
+            # boundary after the release.
+            boundary = self.next_boundary(first_load)
+            sampled = self.cycles if boundary is None else boundary
+            self.last_empty.append(sampled // 3 - 1)
 
     def _pulse_windows(self):
         """Free crossings around each run of out-of-step cycles, as
@@ -733,6 +745,24 @@ class Control:
                                  pulse_crossing - PULSE_FREE_BEFORE,
                                  cycle // 3 + PULSE_FREE_AFTER))
             cycle += 1
+
+    def next_boundary(self, edge):
+        """First crossing boundary (an edge that ends a phase 2 cycle) at or
+        after the edge."""
+        index = bisect.bisect_left(self.boundaries, edge)
+        return self.boundaries[index] if index < len(self.boundaries) \
+            else None
+
+    def boundary_index(self, edge):
+        """Index of the first boundary at or after the edge."""
+        return bisect.bisect_left(self.boundaries, edge)
+
+    def next_phase0(self, cycle):
+        """First edge after the cycle that starts phase 0."""
+        for edge in range(cycle + 1, self.cycles):
+            if self.phase[edge] == 0 and not self.in_reset[edge]:
+                return edge
+        return None
 
     def out_of_step_at(self, cycle):
         return (not self.in_reset[cycle] and self.aligned[cycle]
@@ -755,6 +785,12 @@ class Control:
     def in_window(self, crossing_number):
         return any(first <= crossing_number <= last
                    for _, first, last in self.windows)
+
+    def l1_free(self, crossing_number):
+        """l1_lane is free from the crossing after a pulse to the end of its
+        window."""
+        return any(pulse < crossing_number <= last
+                   for pulse, _, last in self.windows)
 
     def meets_window(self, first_crossing, last_crossing):
         return any(first_crossing <= last and last_crossing >= first
@@ -784,11 +820,11 @@ class Run:
         self.end = stimulus.crossings
         self.horizon = self.end + 8 + DERANDOMIZER_FRAMES * self.frame_length
         self.control = Control(3 * self.horizon, stimulus.sync,
-                               stimulus.core_resets, stimulus.extra_sync,
-                               stimulus.quarter_reset_offset)
+                               stimulus.core_resets, stimulus.extra_sync)
         self.history = ConfigHistory(stimulus.writes, stimulus.core_resets)
         self._crossings()
         self._lanes()
+        self._l1_writes()
         self._triggers()
 
     def config_at(self, crossing_number):
@@ -864,45 +900,56 @@ class Run:
                 if assert_cycle < read_start and n <= last_empty:
                     self.expected_lanes[n] = empty
 
-    # Triggers, L1 buffer and frames
+    # L1 buffer
+    def _l1_writes(self):
+        """Writes of every address, as (write edge, crossing, fixed)."""
+        control = self.control
+        self.writes = {}
+        for n in range(self.end):
+            launch, write = 3 * n + 10, 3 * n + 13
+            if write >= control.cycles or control.in_reset[launch] \
+                    or control.in_reset[write]:
+                continue
+            self.writes.setdefault(control.counter[launch], []).append(
+                (write, n, self.clean(n)))
+
+    def l1_content(self, address, read):
+        """Crossing held at the address when it is read at the edge, and
+        whether its data is fixed. A core reset forgets every crossing
+        written before it."""
+        cleared = max((start for start, _ in self.control.resets
+                       if start < read), default=-1)
+        content = (None, False)
+        for write, n, certain in self.writes.get(address, ()):
+            if cleared < write < read:
+                content = (n, certain)
+        return content
+
+    # Triggers and frames
     def _triggers(self):
         control = self.control
-        events = []
-        for n in range(self.end):
-            events.append((3 * n + 13, 1, n))
-        # Accepted at the trigger's phase 0, the SRAMs are read at edge 3t+5.
-        for t in sorted(self.stimulus.triggers):
-            events.append((3 * t + 5, 2, t))
-        for assert_cycle, _ in control.resets:
-            events.append((assert_cycle, 0, None))
+        events = [(3 * t + 5, 1, t) for t in sorted(self.stimulus.triggers)]
+        events += [(assert_cycle, 0, None) for assert_cycle, _
+                   in control.resets]
         events.sort()
 
-        memory = {}
         pending = []
         self.frames = []
         self.dropped = {}
         dropped = 0
         accepted = 0
         last_accepted = None
-        last_start = None
+        previous = None
         for cycle, kind, value in events:
             if cycle >= control.cycles:
                 continue
             if kind == 0:
-                memory = {}
                 pending = []
                 dropped = 0
                 accepted = 0
                 last_accepted = None
-                last_start = None
+                previous = None
                 self.dropped[cycle // 3] = dropped
-                continue
-            if kind == 1:
-                n = value
-                launch = 3 * n + 10
-                if control.in_reset[launch] or control.in_reset[cycle]:
-                    continue
-                memory[control.counter[launch]] = (n, self.clean(n))
                 continue
 
             # A trigger is judged once, in the phase 1 cycle after its
@@ -913,59 +960,109 @@ class Run:
             if control.in_reset[sampled] or control.phase[sampled] != 0:
                 continue
             crossing_index = control.crossing_starts[sampled]
-            pending = [last for last in pending if last > t]
+            pending = [freed for freed in pending if freed > sampled + 1]
             if last_accepted == crossing_index - 1 \
                     or len(pending) >= DERANDOMIZER_FRAMES:
                 dropped = min(dropped + 1, COUNTER_SATURATION)
                 self.dropped[t] = dropped
                 continue
             accepted += 1
+            last_accepted = crossing_index
             latency = self.config_at(t).top.effective_latency()
             address = (control.counter[sampled] + 3 - latency) % L1_DEPTH
             empty = latency >= control.since_reset[sampled]
-            start = t + FRAME_START_DELAY + BROADCAST_EXTRA
-            if last_start is not None:
-                start = max(start, last_start + self.frame_length)
-            last_start = start
-            last_accepted = crossing_index
-            pending.append(start + self.frame_length - 1)
-            steady = control.steady(sampled,
-                                    3 * (start + self.frame_length) + 2)
-            free = self._free_words(t, start)
-            if any(pulse < start <= last
-                   for pulse, _, last in control.windows):
-                steady = False
-            if empty:
-                words = frame_words(address, True, accepted, 0, None,
-                                    self.slots)
-                self.frames.append(Frame(t, start, address, True, None,
-                                         words, certain=steady, free=free))
-                continue
-            n, certain = memory.get(address, (None, False))
-            if n is None:
-                words = frame_words(address, False, accepted, 0,
-                                    [0] * QUARTERS, self.slots)
+            leave = None if empty else control.next_phase0(sampled + 1)
+            frame = self._frame(t, address, empty, leave, accepted, previous)
+            previous = frame
+            self.frames.append(frame)
+            if frame.last_index < len(control.boundaries):
+                pending.append(control.boundaries[frame.last_index])
             else:
-                lists = [r.l1_list for r in self.results[n]]
-                words = frame_words(address, False, accepted,
-                                    self.strip_words[n], lists, self.slots)
-            if n is None or not certain:
-                free |= set(range(2, self.frame_length))
-            self.frames.append(Frame(t, start, address, False, n, words,
-                                     certain=steady, free=free))
+                pending.append(control.cycles)
 
-    def _free_words(self, t, start):
-        """Frame words left free by a pulse window: the data words of a
-        trigger in it, and the words sent after the pulse's crossing up to
-        the window's end."""
-        free = set()
-        if self.control.in_window(t):
+    def _start_index(self, t, leave, previous_index, extra):
+        """Boundary at which word 0 is loaded (section 5.5): the 4 + extra
+        boundary after the one that starts crossing t, the end of the
+        previous frame, and the first boundary after the strip word is
+        stored."""
+        control = self.control
+        index = control.boundary_index(3 * t) + FRAME_START_DELAY + extra
+        if previous_index is not None:
+            index = max(index, previous_index + self.frame_length)
+        if leave is not None:
+            index = max(index, control.boundary_index(
+                leave + STRIP_STORE_DELAY + 1))
+        return index
+
+    def _frame(self, t, address, empty, leave, accepted, previous):
+        control = self.control
+        boundaries = control.boundaries
+        index = self._start_index(t, leave, previous and previous.index,
+                                  BROADCAST_EXTRA)
+        reserve_index = self._start_index(
+            t, leave, previous and previous.reserve_index,
+            BROADCAST_EXTRA + 1)
+        sent = index + self.frame_length < len(boundaries)
+        start_edge = boundaries[index] if sent else control.cycles
+        start = start_edge // 3
+        free = self._free_words(start)
+        certain = (sent and start_edge % 3 == 0
+                   and not control.l1_free(start)
+                   and control.steady(3 * t, 3 * (start + self.frame_length)
+                                      + 2)
+                   and self._on_grid(index, start))
+
+        # The testbench moves every start one crossing on for the broadcast
+        # reserve register, which is wrong where the start waits for a strip
+        # word. A start that both settings share is written as held, any
+        # other one is left free, and the words are still compared.
+        start_free = reserve_index not in (index, index + 1)
+        start_held = reserve_index == index
+
+        if empty:
+            words = frame_words(address, True, accepted, 0, None,
+                                self.slots)
+            return Frame(t, start, address, True, None, words,
+                         certain=certain, free=free, start_free=start_free,
+                         start_held=start_held, index=index,
+                         reserve_index=reserve_index)
+        read = control.cycles if leave is None else leave + READ_EDGE_DELAY
+        n, fixed = self.l1_content(address, read)
+        if n is None:
+            words = frame_words(address, False, accepted, 0, [0] * QUARTERS,
+                                self.slots)
+        else:
+            lists = [r.l1_list for r in self.results[n]]
+            words = frame_words(address, False, accepted,
+                                self.strip_words[n], lists, self.slots)
+        if n is None or not fixed:
             free |= set(range(2, self.frame_length))
-        for pulse, _, last in self.control.windows:
-            for j in range(self.frame_length):
-                if pulse < start + j <= last:
-                    free.add(j)
-        return free
+        return Frame(t, start, address, False, n, words, certain=certain,
+                     free=free, start_free=start_free, start_held=start_held,
+                     index=index, reserve_index=reserve_index)
+
+    def _on_grid(self, index, start):
+        """Every word of the frame, and the word after it, is on l1_lane
+        for the whole crossing in which the testbench expects it, except
+        in crossings where l1_lane is free."""
+        boundaries = self.control.boundaries
+        for j in range(self.frame_length + 1):
+            n = start + j
+            if self.control.l1_free(n):
+                continue
+            if index + j + 1 >= len(boundaries) \
+                    or boundaries[index + j] > 3 * n:
+                return False
+            if j < self.frame_length \
+                    and boundaries[index + j + 1] <= 3 * n + 2:
+                return False
+        return True
+
+    def _free_words(self, start):
+        """Frame words sent where l1_lane is free, after a pulse's crossing
+        up to its window's end (interface section 5)."""
+        return {j for j in range(self.frame_length)
+                if self.control.l1_free(start + j)}
 
     # Readable counters
     def dropped_at(self, crossing_number):

@@ -42,6 +42,9 @@ CROSSING_NS      = 25
 CONFIG_SETTLE    = 8     # crossings on each side of a write with free results
 TAIL             = 7     # last crossings without a stub lane check
 IN_FLIGHT        = 12    # trigger to core reset, cutting the trigger's frame
+QUIET            = 10    # crossings without hits before a reset
+DENSE            = 8.0   # clusters a crossing next to a reset
+TRAIN_LATENCY    = 40
 GROUPS           = 15    # groups of four centroids in a row's search
 MASKED_QUARTER   = 1     # quarter whose mask registers are all written
 IDLE             = 0xFF
@@ -441,8 +444,7 @@ class Case:
                               triggers=self.triggers, sync=self.sync,
                               extra_sync=self.extra_sync,
                               core_resets=self.core_resets, writes=writes,
-                              uncertain=self.uncertain,
-                              quarter_reset_offset=self.quarter_reset_offset)
+                              uncertain=self.uncertain)
 
     def _model_run(self, end):
         self.end = end
@@ -612,7 +614,13 @@ class Case:
         for k, frame in enumerate(self.frames):
             words = " ".join("-" if j in frame.free else f"{w:04x}"
                              for j, w in enumerate(frame.words))
-            lines.append(f"F {k} {frame.start} {words}")
+            if frame.start_free:
+                start = "-"
+            elif frame.start_held:
+                start = f"{frame.start}="
+            else:
+                start = frame.start
+            lines.append(f"F {k} {start} {words}")
         for n in range(self.end - TAIL):
             value = self.run.expected_lanes[n]
             if value is None:
@@ -1385,12 +1393,30 @@ def reset_in_step(case, n):
     return first, served
 
 
+def check_first_crossing(case, first):
+    """The crossing before the first after a reset would give stubs, its
+    lanes are checked empty, and the first crossing's stubs are exact."""
+    run = case.run
+    empty = model.stub_lane_value([model.EMPTY_STUB]
+                                  * model.STUBS_PER_CROSSING)
+    if run.stub_lanes[first - 1] == empty \
+            or run.expected_lanes[first - 1] != empty:
+        raise ValueError(f"{case.name}: lanes of crossing {first - 1} are "
+                         f"not checked empty against stubs")
+    if run.stub_lanes[first] == empty \
+            or run.expected_lanes[first] != run.stub_lanes[first]:
+        raise ValueError(f"{case.name}: stubs of crossing {first} are not "
+                         f"checked")
+
+
 def first_crossing(case):
     start = 20
     first, _ = reset_in_step(case, start + 40)
     end = first + model.LATENCY_RESET + 2 + 3 * 30
     case.busy_traffic(start, end)
+    case.busy_traffic(first - 1, first, mean=DENSE)
     case.finish(end + 20)
+    check_first_crossing(case, first)
     return case
 
 
@@ -1410,9 +1436,76 @@ def reset_quarter_late(slots):
     return first_crossing(case)
 
 
+def reset_hits(slots):
+    case = Case("reset_hits", "Dense hits next to the first crossing after "
+                "core resets released in step", 40, slots, seed=13)
+    n = 20
+    resets = []
+    for _ in range(3):
+        reset = n + QUIET + 20
+        case.random_traffic(n, reset - QUIET, mean=3.0)
+        first, _ = reset_in_step(case, reset)
+        case.busy_traffic(first - 1, first + 4, mean=DENSE)
+        resets.append(first)
+        n = first + 4
+        case.random_traffic(n, first + model.LATENCY_RESET + 60, mean=3.0)
+        n = first + model.LATENCY_RESET + 60
+    case.finish(n + 20)
+    for first in resets:
+        check_first_crossing(case, first)
+    return case
+
+
+def pulse_train(case, t, pulses):
+    """An accepted trigger in crossing t, out-of-step pulses in every other
+    cycle from cycle 3t + 2 on, all in phase 2 cycles of the phase
+    register, and two triggers queued behind it. The regular pulse after
+    the last one realigns the register."""
+    for k in range(pulses):
+        cycle = 3 * t + 2 + 2 * k
+        if cycle % 3 == 2:
+            case.sync_extra(cycle // 3, 2)
+        elif cycle % 3 == 1:
+            # Moved, since the regular pulse would realign the register
+            case.sync_move(cycle // 3, 1)
+    for x in (t, t + 8, t + 10):
+        case.trigger(x)
+
+
+def sync_train(slots):
+    case = Case("sync_train", "Trains of out-of-step pulses in phase 2 "
+                "cycles after an accepted trigger", 40, slots, seed=14)
+    case.write(0, 0, ADDRESS_LATENCY_LOW, TRAIN_LATENCY)
+    case.write(0, 0, ADDRESS_LATENCY_HIGH, 0)
+    start = case.wait() + CONFIG_SETTLE + 1
+
+    # Four pulses, then five for the broadcast reserve register, with no
+    # hits near either train, so that the stub lanes there are empty with
+    # either register
+    first = start + TRAIN_LATENCY + 20
+    second = first + 260
+    end = second + 160
+    pulse_train(case, first, 4)
+    pulse_train(case, second, 5)
+    case.busy_traffic(start - CONFIG_SETTLE, first - 2 * QUIET)
+    case.busy_traffic(first + 2 * QUIET, second - 2 * QUIET)
+    case.busy_traffic(second + 2 * QUIET, end - 12)
+    case.read(end - 20, 0, ADDRESS_SYNC_ERRORS)
+    case.finish(case.wait() + 10)
+
+    # Every frame waits for a strip word and is compared whole
+    for frame in case.frames:
+        if frame.free or not (frame.start_free or frame.start_held) \
+                or frame.requested is None:
+            raise ValueError(f"{case.name}: frame of the trigger in crossing "
+                             f"{frame.trigger} does not wait for its strip "
+                             f"word or has free words")
+    return case
+
+
 CASES = [workload, seams, capacity, latency, core_reset, ring_reset,
          sync_lanes, sync_l1, sync_reads, sync_random, reset_quarter_early,
-         reset_quarter_late]
+         reset_quarter_late, reset_hits, sync_train]
 
 
 def main():

@@ -85,6 +85,52 @@ def check_empty_code():
     return True
 
 
+# Out-of-step pulses after a trigger in crossing t, worked out by hand from
+# the phase register: pulses in cycles 3t + 2, 3t + 4 and so on, the edge
+# after 3t at which the read leaves, and the edge that loads word 0
+TRAIN_STARTS = ((0, 3, 12), (4, 12, 18), (5, 15, 21))
+TRAIN_TRIGGER = 100
+TRAIN_LATENCY = 40
+
+
+def train_stimulus(pulses):
+    t = TRAIN_TRIGGER
+    stimulus = model.Stimulus(crossings=t + 100, triggers={t, t + 8})
+    stimulus.writes = [(0, "top", model.ADDRESS_LATENCY_LOW, TRAIN_LATENCY),
+                       (0, "top", model.ADDRESS_LATENCY_HIGH, 0)]
+    for k in range(pulses):
+        cycle = 3 * t + 2 + 2 * k
+        if cycle % 3 == 2:
+            stimulus.extra_sync.add((cycle // 3, 2))
+        elif cycle % 3 == 1:
+            stimulus.sync[cycle // 3] = 1
+    return stimulus
+
+
+def check_frame_start():
+    """Frames behind trains of pulses wait for the strip word, four edges
+    after the read leaves, and the next frame follows back to back."""
+    failures = 0
+    c = 3 * TRAIN_TRIGGER
+    for pulses, leave, start in TRAIN_STARTS:
+        run = model.Run(train_stimulus(pulses))
+        control = run.control
+        first, queued = run.frames
+        seen = (control.next_phase0(c + 1) - c,
+                control.boundaries[first.index] - c,
+                queued.index - first.index)
+        if seen != (leave, start, run.frame_length):
+            failures += 1
+            print(f"frame start: {pulses} pulses, read, word 0 and next "
+                  f"frame expected at {leave}, {start}, "
+                  f"{run.frame_length}, seen {seen}")
+        if first.free or queued.free or first.start_held != (pulses > 0):
+            failures += 1
+            print(f"frame start: {pulses} pulses, words "
+                  f"{sorted(first.free | queued.free)} free")
+    return failures == 0
+
+
 def check_cases():
     """The committed case files are exactly what the generator writes."""
     with tempfile.TemporaryDirectory() as directory:
@@ -102,7 +148,7 @@ def check_cases():
 
 def main():
     results = [check_cross(3000, seed=11), check_empty_code(),
-               check_cases()]
+               check_frame_start(), check_cases()]
     passed = sum(results)
     print(f"{passed} passed, {len(results) - passed} failed")
     return 0 if all(results) else 1

@@ -127,6 +127,7 @@ module correlator_tb;
   bit [63:0]     stub_table [int];
   bit            l1_free_table [int];
   int            frame_start [$];
+  bit            frame_start_held [$];
   bit [15:0]     frame_word [$];
   bit            frame_word_free [$];
   int            frame_total      = -1;
@@ -502,7 +503,13 @@ module correlator_tb;
           if (field_problem == "" && decimal(fields[1]) != frame_start.size())
             field_problem = $sformatf("frame %s out of order", fields[1]);
           if (field_problem == "") begin
-            frame_start.push_back(is_free(fields[2]) ? -1 : decimal(fields[2]));
+            // A start that ends in '=' waits for its strip word, so no reserve register moves it
+            string start_text = fields[2];
+            bit    held       = start_text.len() > 1 && start_text.getc(start_text.len() - 1) == "=";
+            if (held)
+              start_text = start_text.substr(0, start_text.len() - 2);
+            frame_start.push_back(is_free(start_text) ? -1 : decimal(start_text));
+            frame_start_held.push_back(held);
             for (int i = 0; i < frame_words; i++) begin
               frame_word_free.push_back(is_free(fields[3 + i]));
               frame_word.push_back(is_free(fields[3 + i]) ? 16'h0 :
@@ -846,9 +853,10 @@ module correlator_tb;
                          crossing, index, start, words[0]));
       return;
     end
-    if (frame_start[index] >= 0 && frame_start[index] + broadcast_extra != start) begin
+    if (frame_start[index] >= 0 &&
+        frame_start[index] + (frame_start_held[index] ? 0 : broadcast_extra) != start) begin
       mismatch($sformatf("frame %0d: start crossing expected %0d, seen %0d",
-                         index, frame_start[index] + broadcast_extra, start));
+                         index, frame_start[index] + (frame_start_held[index] ? 0 : broadcast_extra), start));
       correct = 1'b0;
     end
     for (int i = 0; i < frame_words; i++) begin

@@ -6,7 +6,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 OUT=build/reserve
-CASES=(capacity latency workload sync_reads)
+CASES=(capacity latency workload sync_reads sync_train reset_hits)
 JOBS=4
 RUN_LIMIT_S=300
 PERIOD_NS=8.333
