@@ -13,20 +13,23 @@ CASE_MODELS   = $(CASE_SRAM_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
                 $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/verilog/sg13g2_stdcell.v
 
 .PHONY: reply-window-case reply-window-case-1.1 l1-cases-1.3 release-1.4-rtl-patch \
-        hit-capture-mutant-case
+        hit-capture-mutant-case l1-cases-1.4 release-1.5-rtl-patch
 
 # ----------------------------------------------------------------------
-# Copy of the tree with a change taken out: $(call case_tree,DIR,PATCH)
+# Copy of the tree with changes taken out: $(call case_tree,DIR,PATCHES)
 # ----------------------------------------------------------------------
-# Every patch must come out whole, without fuzz
+# The patches come out in the order given, newest first, and each must come
+# out whole, without fuzz
 define case_tree
 	rm -rf $(1) && mkdir -p $(1)
 	cp --parents $(CASE_SOURCES) $(1)/
-	cd $(1) && patch -p1 -R --fuzz=0 --no-backup-if-mismatch < $(CURDIR)/$(2)
+	cd $(1) && for patch in $(2); do \
+	  patch -p1 -R --fuzz=0 --no-backup-if-mismatch < $(CURDIR)/$$patch; \
+	done
 endef
 
 # ----------------------------------------------------------------------
-# One run of a case: $(call case_run,TREE,CASE,OUT,DEFINES)
+# One run of a case: $(call case_run,TREE,CASE,OUT,DEFINES,PLUSARGS)
 # ----------------------------------------------------------------------
 # The exit code is kept in OUT/CASE.status, since a failing run is the
 # expected outcome on an older release.
@@ -38,7 +41,7 @@ define case_run
 	timeout $(CASE_LIMIT_S) $(CASE_SIMULATOR) sim --threads 4 --build-threads 4 \
 	  --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= $(4) \
 	  $(CASE_MODELS) -f $(3)/$(2).f $(1)/tb/correlator_tb.sv --top correlator_tb --seed 1 \
-	  +case=$(2) +cases=$(1)/tests/cases +period_ns=8.333 \
+	  +case=$(2) +cases=$(1)/tests/cases +period_ns=8.333 $(5) \
 	  > $(3)/$(2).log 2>&1 || status=$$?; \
 	echo $$status > $(3)/$(2).status; \
 	grep -E "^(CASE|REPLY WINDOW|RESULT|BENCH)" $(3)/$(2).log || true
@@ -98,7 +101,7 @@ RESET_OFFSET_DEFINE = -DQUARTER_RESET_OFFSET
 
 l1-cases-1.3:
 	@test -n "$(L1_CASE_FAULTS)" || { echo "L1 CASES 1.3 FAIL: no case listed"; exit 1; }
-	$(call case_tree,$(L1_TREE_1_3),tests/cases/release_1_4_rtl.patch)
+	$(call case_tree,$(L1_TREE_1_3),tests/cases/release_1_5_rtl.patch tests/cases/release_1_4_rtl.patch)
 	@failed=0; for entry in $(L1_CASE_FAULTS); do \
 	  name=$${entry%%:*}; pattern=$$(echo "$${entry#*:}" | tr '~' ' '); \
 	  $(MAKE) --no-print-directory l1-case-run L1_CASE=$$name || true; \
@@ -134,10 +137,13 @@ reset-offset-case-run:
 	$(call case_run,.,$(OFFSET_CASE),$(CASE_DIR)/tree,$(RESET_OFFSET_DEFINE))
 
 # ----------------------------------------------------------------------
-# The hit capture without its reset: with the quarters released a cycle
-# after the top, it keeps hits from the quarters' reset and puts their stubs
-# on the lanes of crossing 67, the last before the first crossing after the
-# reset in reset_quarter_late, where the stub lanes must be empty
+# The hit capture without its reset: on release 1.4's tree (commit 7ce0f2b),
+# with the quarters released a cycle after the top, it keeps hits from the
+# quarters' reset and puts their stubs on the lanes of crossing 67, the last
+# before the first crossing after the reset in reset_quarter_late, where the
+# stub lanes must be empty. From release 1.5 the merged flags load no sample
+# taken before the top's first crossing after a reset, so the mutant gives
+# the tree's results and the target stays out of make signoff and CI.
 # ----------------------------------------------------------------------
 HC_TREE    := $(CASE_DIR)/hit_capture_no_reset
 HC_PATTERN := stub_lane (stubs of crossing 67,
@@ -174,3 +180,61 @@ release-1.4-rtl-patch:
 	cd $(CASE_DIR)/patch && { diff -ru a/rtl b/rtl > diff.txt || test $$? -eq 1; }
 	sed -E 's/^(\+\+\+|---) ([^\t]+)\t.*/\1 \2/' $(CASE_DIR)/patch/diff.txt >> tests/cases/release_1_4_rtl.patch
 	grep -c "^+++ " tests/cases/release_1_4_rtl.patch
+
+# ----------------------------------------------------------------------
+# Hit sampling after a core reset and frames behind a held read: release
+# 1.4's RTL must fail each case
+# ----------------------------------------------------------------------
+# Each entry is CASE:SETTING:PATTERN, with SETTING plain or broadcast (the
+# broadcast reserve register) and PATTERN as for release 1.3
+L1_CASE_FAULTS_1_4 = reset_hits:plain:stubs~of~crossing~57, reset_quarter_early:plain:stubs~of~crossing~67, \
+                     sync_train:plain:crossing~182:~l1_lane~carries sync_train:plain:crossing~443:~l1_lane~carries \
+                     sync_train:broadcast:crossing~443:~l1_lane~carries
+L1_TREE_1_4        := $(CASE_DIR)/release_1_4
+L1_TREE_1_4_EXTRA  := $(CASE_DIR)/release_1_4_broadcast
+
+l1-cases-1.4:
+	@test -n "$(L1_CASE_FAULTS_1_4)" || { echo "L1 CASES 1.4 FAIL: no case listed"; exit 1; }
+	$(call case_tree,$(L1_TREE_1_4),tests/cases/release_1_5_rtl.patch)
+	rm -rf $(L1_TREE_1_4_EXTRA) && cp -r $(L1_TREE_1_4) $(L1_TREE_1_4_EXTRA)
+	sed -i -E 's/(localparam int BROADCAST_EXTRA *= *)0;/\11;/' $(L1_TREE_1_4_EXTRA)/rtl/correlator_pkg.sv
+	grep -Eq "BROADCAST_EXTRA *= *1;" $(L1_TREE_1_4_EXTRA)/rtl/correlator_pkg.sv
+	@failed=0; for entry in $(L1_CASE_FAULTS_1_4); do \
+	  name=$${entry%%:*}; rest=$${entry#*:}; setting=$${rest%%:*}; pattern=$$(echo "$${rest#*:}" | tr '~' ' '); \
+	  case $$setting in \
+	    plain) tree=$(L1_TREE_1_4); plusargs= ;; \
+	    broadcast) tree=$(L1_TREE_1_4_EXTRA); plusargs=+broadcast_extra=1 ;; \
+	    *) echo "L1 CASE 1.4 $$name FAIL: setting '$$setting' unknown"; failed=1; continue ;; \
+	  esac; \
+	  $(MAKE) --no-print-directory l1-case-run-1.4 L1_CASE=$$name L1_TREE=$$tree L1_PLUSARGS=$$plusargs || true; \
+	  log=$$tree/out/$$name.log; status=$$(cat $$tree/out/$$name.status); \
+	  if [ $$status -eq 124 ]; then \
+	    echo "L1 CASE 1.4 $$name $$setting FAIL: time-out after $(CASE_LIMIT_S) s"; failed=1; \
+	  elif { [ $$status -ne 0 ] || grep -q "^BENCH FAIL" $$log; } && grep -q -- "$$pattern" $$log; then \
+	    echo "L1 CASE 1.4 $$name $$setting PASS: release 1.4 fails ($$(grep -m1 -- "$$pattern" $$log | cut -c1-120))"; \
+	  else \
+	    echo "L1 CASE 1.4 $$name $$setting FAIL: exit $$status, no line with '$$pattern' in $$log"; failed=1; \
+	  fi; \
+	done; exit $$failed
+
+.PHONY: l1-case-run-1.4
+l1-case-run-1.4:
+	$(call case_run,$(L1_TREE),$(L1_CASE),$(L1_TREE)/out,$(RESET_OFFSET_DEFINE),$(L1_PLUSARGS))
+
+# ----------------------------------------------------------------------
+# The RTL change of release 1.5 as a patch on release 1.4's RTL
+# ----------------------------------------------------------------------
+# Release 1.4's RTL is commit 7ce0f2b's rtl/. The patch is written from the
+# repository's history, and l1-cases-1.4 and l1-cases-1.3 take it out of a
+# copy of the tree.
+RELEASE_1_4_COMMIT = 7ce0f2b
+
+release-1.5-rtl-patch:
+	rm -rf $(CASE_DIR)/patch_1_5 && mkdir -p $(CASE_DIR)/patch_1_5/a $(CASE_DIR)/patch_1_5/b
+	git archive $(RELEASE_1_4_COMMIT) rtl | tar -x -C $(CASE_DIR)/patch_1_5/a
+	cp -r rtl $(CASE_DIR)/patch_1_5/b/rtl
+	echo "Generated by make release-1.5-rtl-patch from commit $(RELEASE_1_4_COMMIT) and the tree; do not edit" \
+	  > tests/cases/release_1_5_rtl.patch
+	cd $(CASE_DIR)/patch_1_5 && { diff -ru a/rtl b/rtl > diff.txt || test $$? -eq 1; }
+	sed -E 's/^(\+\+\+|---) ([^\t]+)\t.*/\1 \2/' $(CASE_DIR)/patch_1_5/diff.txt >> tests/cases/release_1_5_rtl.patch
+	grep -c "^+++ " tests/cases/release_1_5_rtl.patch

@@ -50,6 +50,12 @@ endef
 # bounded to keep the four quarter clock pins and the east region together.
 TOP_TREE = CTS_ARGS="-sink_clustering_size 8 -max_skew 0.15"
 
+# Unbounded, the quarter's tree of release 1.5's netlist came out with 175 ps of
+# skew against release 1.4's 99 ps, and the top's ECO, timed on its views, resized
+# 513 cells and still missed setup by 0.069 ns (run 144). Bounded, the tree has 104
+# ps and the top's ECO ends at 0.000 ns after six cells (run 143).
+QUARTER_TREE = CTS_ARGS="-sink_clustering_size 8 -max_skew 0.10"
+
 # ----------------------------------------------------------------------
 # Quarter repair options: $(QUARTER_REPAIR) on the stock flow's command line
 # ----------------------------------------------------------------------
