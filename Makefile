@@ -163,7 +163,7 @@ $(Q)/stamps/cts: $(Q)/place.def $(QUARTER_LATE) FORCE
 # The stock tree step starts from 3_place.odb, which is the placement before repair
 $(Q)/cts.def: $(Q)/stamps/cts
 	cp $(QR)/3_6_place_repair_timing.odb $(QR)/3_place.odb
-	$(call flow_steps,flow/quarter/route.mk,do-cts $(QUARTER_REPAIR))
+	$(call flow_steps,flow/quarter/route.mk,do-cts $(QUARTER_REPAIR) $(QUARTER_TREE))
 	$(call to_def,$(QR)/4_cts.odb,$@)
 	$(call stage_reports,$(Q),$(QR)/4_cts.odb,cts,placement,$(QUARTER_STAGE_VARS))
 

@@ -24,10 +24,10 @@ ci-function:
 
 # ----------------------------------------------------------------------
 # Cases that the sign-off's bench cannot build: the quarters' core reset a
-# cycle apart from the top's, and the later one on the copy with the hit
-# capture mutant, which must fail
+# cycle apart from the top's, and release 1.4's RTL, which must fail the
+# cases of its two faults
 # ----------------------------------------------------------------------
-ci-cases: reset-offset-cases hit-capture-mutant-case
+ci-cases: reset-offset-cases l1-cases-1.4
 
 # ----------------------------------------------------------------------
 # Constraints and taps before routing, every level

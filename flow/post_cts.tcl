@@ -21,6 +21,11 @@ if {[info exists ::env(REPAIR_SETTINGS)]} {
     source $::env(REPAIR_SETTINGS)
 }
 repair_timing_helper
+
+# Hold pass under a smaller setup margin, where a level asks for one
+if {[info exists ::env(HOLD_PASS_SETUP_MARGIN)]} {
+    repair_timing -hold -setup_margin $::env(HOLD_PASS_SETUP_MARGIN) -hold_margin $::env(HOLD_PASS_MARGIN)
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -18,6 +18,15 @@ export POST_CTS_TCL           = flow/post_cts.tcl
 # extraction, which cost the long nets of the first layout 0.5 ns
 export SETUP_SLACK_MARGIN     = 0.6
 export TIMING_SDC             = constraints/quarter_flow.sdc
+# The broadcast capture registers take strip from pins with a minimum budget of 0 ns,
+# on a gated clock that comes 0.09 ns after the mean at the fast corner. The repair
+# leaves their hold at +0.02 ns, since a hold buffer there takes setup below its
+# margin of 0.6 ns, and run 139 ended at -0.001 ns after extraction. A hold pass that
+# keeps 0.15 ns of setup lifts them to +0.06 ns behind the tree, where release 1.4 had
+# +0.04 ns; at +0.1 ns its 127 buffers overflowed the pin cluster by two tracks (run
+# 141).
+export HOLD_PASS_SETUP_MARGIN = 0.15
+export HOLD_PASS_MARGIN       = 0.06
 
 # ----------------------------------------------------------------------
 # Routing and fill
