@@ -119,6 +119,24 @@ l1-cases-1.3:
 l1-case-run:
 	$(call case_run,$(L1_TREE_1_3),$(L1_CASE),$(L1_TREE_1_3)/out,$(RESET_OFFSET_DEFINE))
 
+# The cases of release 1.5's two faults, which the sign-off's bench leaves to
+# core_reset and sync_l1 since it runs at most twelve cases; the tree must
+# pass both
+RELEASE_1_5_CASES = reset_hits sync_train
+
+.PHONY: release-1.5-cases
+release-1.5-cases:
+	@failed=0; for name in $(RELEASE_1_5_CASES); do \
+	  $(MAKE) --no-print-directory reset-offset-case-run OFFSET_CASE=$$name || true; \
+	  log=$(CASE_DIR)/tree/$$name.log; status=$$(cat $(CASE_DIR)/tree/$$name.status); \
+	  if [ $$status -eq 0 ] && [ "$$(grep -v '^$$' $$log | tail -1)" = "BENCH PASS" ] && ! grep -Eq "^(MISMATCH|ERROR)" $$log; then \
+	    echo "RELEASE 1.5 CASE $$name PASS"; \
+	  else \
+	    grep -m5 -E "^(MISMATCH|ERROR)" $$log || true; \
+	    echo "RELEASE 1.5 CASE $$name FAIL: exit $$status, see $$log"; failed=1; \
+	  fi; \
+	done; exit $$failed
+
 # The tree must pass both
 reset-offset-cases:
 	@failed=0; for name in $(RESET_OFFSET_CASES); do \
@@ -188,8 +206,10 @@ release-1.4-rtl-patch:
 # Each entry is CASE:SETTING:PATTERN, with SETTING plain or broadcast (the
 # broadcast reserve register) and PATTERN as for release 1.3
 L1_CASE_FAULTS_1_4 = reset_hits:plain:stubs~of~crossing~57, reset_quarter_early:plain:stubs~of~crossing~67, \
+                     core_reset:plain:stubs~of~crossing~1916, \
                      sync_train:plain:crossing~182:~l1_lane~carries sync_train:plain:crossing~443:~l1_lane~carries \
-                     sync_train:broadcast:crossing~443:~l1_lane~carries
+                     sync_train:broadcast:crossing~443:~l1_lane~carries sync_l1:plain:crossing~1163:~l1_lane~carries \
+                     sync_reads:broadcast:crossing~683:~l1_lane~carries
 L1_TREE_1_4        := $(CASE_DIR)/release_1_4
 L1_TREE_1_4_EXTRA  := $(CASE_DIR)/release_1_4_broadcast
 
