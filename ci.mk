@@ -23,11 +23,11 @@ ci-function:
 	signoff run signoff/correlator.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/correlator_function
 
 # ----------------------------------------------------------------------
-# Cases that the sign-off's bench cannot build: the quarters' core reset a
-# cycle apart from the top's, and release 1.4's RTL, which must fail the
-# cases of its two faults
+# Cases that the sign-off's bench cannot build or does not run: the
+# quarters' core reset a cycle apart from the top's, the two cases of
+# release 1.5's faults, and release 1.4's RTL, which must fail them
 # ----------------------------------------------------------------------
-ci-cases: reset-offset-cases l1-cases-1.4
+ci-cases: reset-offset-cases release-1.5-cases l1-cases-1.4
 
 # ----------------------------------------------------------------------
 # Constraints and taps before routing, every level

@@ -13,6 +13,7 @@ SIGNOFF_SUMMARY := build/signoff_summary.txt
 SIGNOFF_STEPS = signoff-quarter signoff-correlator \
                 floorplan-check-quarter floorplan-check-correlator floorplan-check-fault \
                 reply-window-case reply-window-case-1.1 l1-cases-1.3 l1-cases-1.4 reset-offset-cases \
+                release-1.5-cases \
                 spare-distance spare-distance-fault spare-lists \
                 spare-scan-shift spare-scan-shift-fault spare-flat-timing \
                 spare-clock-report spare-clock-report-fault \

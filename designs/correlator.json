@@ -76,9 +76,7 @@
       "+case=reply_reset",
       "+case=reply_window",
       "+case=sync_l1",
-      "+case=sync_random",
-      "+case=reset_hits",
-      "+case=sync_train"
+      "+case=sync_random"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1326,6 +1326,20 @@ def read_scenarios(case, end):
     end = t + 150
     case.read(end - 20, 0, ADDRESS_TRIGGER_DROPPED)
     case.read(end - 20, 0, ADDRESS_SYNC_ERRORS)
+
+    # The trains of sync_train at L = 40, so that the sign-off's bench,
+    # which runs sync_l1 and not sync_train, plays them too
+    case.write(end, 0, ADDRESS_LATENCY_LOW, TRAIN_LATENCY)
+    start = case.wait() + CONFIG_SETTLE + 1
+    first = start + TRAIN_LATENCY + 20
+    second = first + 260
+    pulse_train(case, first, 4)
+    pulse_train(case, second, 5)
+    case.busy_traffic(end, first - 2 * QUIET)
+    case.busy_traffic(first + 2 * QUIET, second - 2 * QUIET)
+    end = second + 160
+    case.busy_traffic(second + 2 * QUIET, end - 12)
+    case.read(end - 20, 0, ADDRESS_SYNC_ERRORS)
     case.finish(case.wait() + 10)
 
 
