@@ -169,11 +169,16 @@ foreach bterm [$block getBTerms] {
     if {$hit eq "NULL"} {
         error "no register captures [$bterm getName]"
     }
+    # A mask register that meets two hit registers goes beside the first
     set mask [mask_register $hit]
+    if {$mask ne "NULL" && [info exists paired([$mask getName])]} {
+        set mask NULL
+    }
     if {$mask eq "NULL"} {
         incr unpaired
         lappend groups [list [pin_x $bterm] [list $hit]]
     } else {
+        set paired([$mask getName]) 1
         lappend groups [list [pin_x $bterm] [list $hit $mask]]
     }
 }
