@@ -81,7 +81,11 @@ idle word 0x0000. While ``ring_rst_n`` is low, ``ring_out`` carries 0x00.
 3 Quarter ports
 ===============
 
-Every quarter port except the hits is registered at the pin. The quarter's
+Every quarter port except the hits is registered at the pin.
+``crossing_phase`` also feeds one register beside the hit capture, which
+keeps with each hit sample whether the top was in phase 2 (specification
+section 2.2), and the quarter's sign-off times that path against the same
+budget. The quarter's
 port budgets are one set for all four placements, counted from the mean
 clock arrival at the quarter's registers. The first set gave the top 5.5 ns
 of the 8.333 ns period for the broadcast, stub and L1 paths and 5.0 ns on
@@ -216,7 +220,8 @@ Trigger in phase 1 or 2                 ignored
                                         (not the first pulse after a core
                                         reset). With p the crossing of the
                                         pulse, free are the stubs and L1 data
-                                        of crossings p-5 to p+2 and of each
+                                        of crossings p-5 to p+2 (p-6 to p+2
+                                        with a reserve register) and of each
                                         crossing whose lane words, delayed by
                                         D, were sampled in that span (to
                                         p+D-1), the acceptance of a trigger in

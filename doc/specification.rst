@@ -109,11 +109,12 @@ and a reset release one cycle apart between the levels changes nothing.
 Because the quarter's phase holds 2 in reset and while the top's launch
 register is still in reset, the quarter also samples the hits at edges that
 start no crossing of the top's: up to two before the first crossing after a
-core reset, and one after an out-of-step pulse. With each sample the quarter
-keeps whether ``crossing_phase`` showed the top in phase 2 in the cycle that
-the sampling edge ends, which is so only at an edge that ends a phase 2
-cycle of the top's. The merged flags (section 4.4) load only such a sample,
-and otherwise keep the sample before, so hits sampled at another edge never
+core reset (three when a pulse is seen at the first edge), and one after each
+out-of-step pulse in a phase 1 cycle. With each sample the quarter keeps
+whether ``crossing_phase`` showed the top in phase 2 in the cycle that the
+sampling edge ends, which is so only at an edge that ends a phase 2 cycle of
+the top's. The merged flags (section 4.4) load only such a sample, and
+otherwise keep the sample before, so hits sampled at another edge never
 reach the stub lanes or the L1 lists.
 
 2.3 Resets
