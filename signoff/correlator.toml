@@ -112,7 +112,7 @@ keep   = ["ports", "pins", "pin_order", "outline", "placement", "netlist", "cloc
 reason = "the spare groups are added to the routed layout, each cell and tie net named spare_*; their inputs are tied in their group but for the spare flip-flops' clock pins, which join clock nets with room as added sinks (leaves, and nets that drive clock buffers where their sinks' slew allows), and their outputs are open; no other cell or connection of the routed layout changes (integration notes, section 13)"
 except = ["spare_*"]
 
-# Goals from the plan (38 groups of 16 cells, 4 tie nets and 2 spare
+# Goals from the plan (31 groups of 16 cells, 4 tie nets and 2 spare
 # flip-flops a group), set from the plan before the sign-off run: every
 # spare and tie added and nothing else; for the router's rip-up, the tie
 # nets, one clock leaf for each spare flip-flop and two neighbour nets for
@@ -120,8 +120,8 @@ except = ["spare_*"]
 # crossed
 [[goal]]
 figure = "cells_added"
-min    = 608
-max    = 608
+min    = 496
+max    = 496
 
 [[goal]]
 figure = "cells_removed"
@@ -137,7 +137,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 1444
+max    = 1178
 
 # Budgets in the modes that the specification's limits leave open: the functional
 # ports keep their functional budgets in shift, and the scan ports get the east-edge

@@ -82,7 +82,7 @@ keep   = ["ports", "pins", "pin_order", "outline", "placement", "netlist", "cloc
 reason = "the spare groups are added to the routed layout, each cell and tie net named spare_*; their inputs are tied in their group but for the spare flip-flops' clock pins, which join clock leaves with room as added sinks, and their outputs are open; no other cell or connection of the routed layout changes (integration notes, section 13)"
 except = ["spare_*"]
 
-# Goals from the plan (24 groups of 16 cells, 4 tie nets and 2 spare
+# Goals from the plan (25 groups of 16 cells, 4 tie nets and 2 spare
 # flip-flops a group), set from the plan before the sign-off run: every
 # spare and tie added and nothing else; for the router's rip-up, the tie
 # nets, one clock leaf for each spare flip-flop and two neighbour nets for
@@ -90,8 +90,8 @@ except = ["spare_*"]
 # crossed
 [[goal]]
 figure = "cells_added"
-min    = 384
-max    = 384
+min    = 400
+max    = 400
 
 [[goal]]
 figure = "cells_removed"
@@ -107,7 +107,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 912
+max    = 950
 
 # Port budgets of the partition, one set for all four placements, from the one
 # rebudget against flat timing (budget record, section 8): the worst
