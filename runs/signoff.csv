@@ -1,19 +1,19 @@
 name,figure,value
 correlator,bench_l1_rate_khz,750
 correlator,bench_stub_latency_cycles,18
-correlator,cell_area_um2,428002
+correlator,cell_area_um2,434424
 correlator,core_area_um2,1.32451e+07
 correlator,die_area_um2,1.32451e+07
-correlator,excepted_endpoints,7830
+correlator,excepted_endpoints,7842
 correlator,exceptions,16
-correlator,hold_slack_ns,0.052742
+correlator,hold_slack_ns,0.067919
 correlator,max_delays_ns,8.333
 correlator,period_ns,8.333
-correlator,power_mw,85.1157
+correlator,power_mw,86.3572
 correlator,setup_slack_ns,0
-correlator,synth_cells,11393
-correlator,timed_endpoints,28562
-correlator,wire_length_um,5.50007e+06
+correlator,synth_cells,11427
+correlator,timed_endpoints,28598
+correlator,wire_length_um,5.54554e+06
 correlator_reply_window,bench_l1_rate_khz,750
 correlator_reply_window,bench_stub_latency_cycles,18
 correlator_reply_window,cell_area_um2,427480
@@ -46,19 +46,19 @@ correlator_spare_cells,timed_endpoints,28539
 correlator_spare_cells,wire_length_um,5.5265e+06
 quarter,bench_l1_rate_khz,750
 quarter,bench_stub_latency_cycles,18
-quarter,cell_area_um2,475220
+quarter,cell_area_um2,468776
 quarter,core_area_um2,1.39199e+06
 quarter,die_area_um2,1.3921e+06
-quarter,excepted_endpoints,6908
+quarter,excepted_endpoints,6910
 quarter,exceptions,18
-quarter,hold_slack_ns,0.013486
+quarter,hold_slack_ns,0.02209
 quarter,max_delays_ns,17.833
 quarter,period_ns,8.333
-quarter,power_mw,17.1773
-quarter,setup_slack_ns,0.058925
-quarter,synth_cells,22346
-quarter,timed_endpoints,20980
-quarter,wire_length_um,2.48511e+06
+quarter,power_mw,17.352
+quarter,setup_slack_ns,0.065282
+quarter,synth_cells,22307
+quarter,timed_endpoints,20986
+quarter,wire_length_um,2.48594e+06
 quarter_reply_window,bench_l1_rate_khz,750
 quarter_reply_window,bench_stub_latency_cycles,18
 quarter_reply_window,cell_area_um2,459771
