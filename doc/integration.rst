@@ -18,24 +18,24 @@ constraints. The hits enter on the north edge, every other signal on the
 east edge, and the south edge faces the bias block with no signals. The
 process is IHP SG13G2 and the core clock runs at 120 MHz.
 
-Every figure below names the run or report it comes from. In release 1.4
-both levels are laid out again from the RTL, and the spare groups of release
-1.3 are added to the new routed layouts by the same scripts (sections 12 and
-13). Releases 1.2 and 1.3 were ECOs on the layouts of release 1.1. Nothing
-that this document gives at the ports, pins, outlines or budgets changes.
-The quarter of release 1.4 was laid out in run 120 and took its spare groups
-in run 121. The top's final layout, with its spare groups, is that of run
-126, its ECO redone in run 131. Both are built on the rebudgeted
-constraints. Runs 128 and 132 are the whole sign-off of each level on them,
-and run 133 times them flat, writes
-the budget record and reports the clock arrival. The port budgets are those
+Every figure below names the run or report it comes from. In release 1.5
+both levels are laid out again from the RTL, as they were in release 1.4,
+and the spare groups are added to the new routed layouts by the same
+scripts (sections 12 and 13). Releases 1.2 and 1.3 were ECOs on the layouts
+of release 1.1. Nothing that this document gives at the ports, pins,
+outlines or budgets changes. Both levels of release 1.5 were laid out in
+run 143, which also added their spare groups, and runs 148 and 155 rebuilt
+their DEF files byte for byte. Both are built on the rebudgeted
+constraints. Runs 150 and 151 are the whole sign-off of each level on them,
+and run 152 times them flat, writes the budget record and reports the clock
+arrival, in the same ``make signoff`` call. The port budgets are those
 of the one rebudget, made in run 043 on the earlier layouts of runs 024 and
 034, and the top's flow holds them since release 1.1 (section 6.4).
 
 2 Hand-off package
 ==================
 
-``make handoff`` gathers the package of release 1.4, the routed layouts of
+``make handoff`` gathers the package of release 1.5, the routed layouts of
 both levels with their spare groups, after ``make signoff``. It builds
 nothing, checks that every input is present and not empty, and fails with
 the name of each one that is not. The run names go on make's command line::
@@ -86,9 +86,9 @@ from, so the two can be compared.
 ``make handoff-views`` copies the quarter's abstract, its three timing views
 and its written-out constraints (``handoff/quarter.sdc``) into the
 repository without the generator's banner line. The files there are those
-of release 1.4, written from the quarter of run 121 with its spare groups.
+of release 1.5, written from the quarter of run 143 with its spare groups.
 The quarter's sign-off configuration lists them for its ``rebuilt`` check,
-which holds each one to the view just built, and run 128 found each equal.
+which holds each one to the view just built, and run 150 found each equal.
 
 3 Placement
 ===========
@@ -98,7 +98,7 @@ which holds each one to the view just built, and run 128 found each equal.
 
 The four instances sit in a row along the south edge of the top, each under
 its 30 matrix columns, at x = 3000q + 15 um (``flow/correlator/macros.tcl``).
-The following table gives the placement of run 126.
+The following table gives the placement of run 143.
 
 ===============  ========  ===============  =============  ===========  =================
 Instance         Columns   Origin x (um)    Origin y (um)  Orientation  ``quarter_index``
@@ -119,7 +119,7 @@ the quarters' hit pins. A placement at another x must move the tracks with
 it.
 
 The top's own SRAM (``u_l1_readout.u_strip_memory.u_macro``, 784.48 x
-191.34 um) sits R0 at (10,815.78, 869.40) um in run 126, 400 um in from the
+191.34 um) sits R0 at (10,815.78, 869.40) um in run 143, 400 um in from the
 east edge and 43 um below the north edge, over ``u_quarter_3``.
 
 3.2 Keep-outs and channels
@@ -143,7 +143,7 @@ the two ends 15 um, which repeats the instances at the 3,000 um pitch of 30
 columns. They carry no cells, and the top routes across them. The half-density
 bands leave room for the 808 signal pins of each north edge, and the wider
 one covers the 264 pins that are not hits, where a single track of global
-route overflow remained in runs 016 to 028. In run 126 no cell at all
+route overflow remained in runs 016 to 028. In run 143 no cell at all
 stands in the 40 um band (section 10).
 
 The quarter's abstract blocks its own shapes on Metal1 to TopMetal1, merged,
@@ -170,8 +170,8 @@ of section 3.1 also fit the R0 pin positions only.
 Every signal pin of the quarter is on its north edge (y = 468.72 um), as a
 0.20 x 0.80 um shape. The following table gives the pin groups in the
 quarter's own coordinates, the hits first and then the other groups from
-west to east, from the abstract of release 1.4 (run 121), whose pins equal
-release 1.3's (``flow/quarter/pins.tcl``).
+west to east, from the abstract of release 1.5 (run 143), whose pins equal
+those of releases 1.4 and 1.3 (``flow/quarter/pins.tcl``).
 
 =======================  ====  ======  ============================  =========
 Group                    Pins  Layer   x (um)                        Pitch (um)
@@ -214,7 +214,7 @@ a quarter pin lies at its local x plus 3000q + 15 um.
 The top's north edge carries the 1,920 hits on Metal4. Column c is centred
 at x = 100c + 50 um with the rows 0.96 um apart, which puts each top pin
 directly over the matching quarter pin. The 186 other pins are on the east
-edge on Metal3, 1.68 um apart from y = 630.00 to 940.80 um in run 126, in
+edge on Metal3, 1.68 um apart from y = 630.00 to 940.80 um in run 143, in
 this order from the south: ``stub_lane``, ``l1_lane``, ``scan_out``,
 ``ring_out``, ``scan_en``, ``test_mode``, ``rst_n``, ``clk`` (y = 798.00 um),
 ``ring_clk``, ``ring_rst_n``, ``ring_in``, ``scan_in``, ``trigger``,
@@ -237,57 +237,73 @@ tree from its pin. The two clocks are asynchronous to each other.
 ----------------------------
 
 The following table gives the mean clock arrival at the registers, in ns,
-from the clock report of run 133 (``make spare-clock-report``) on the
-layouts of runs 121 and 126. The quarter row is the quarter alone, counted
-from its own clock pin. The other rows count from the top's clock port.
+from the clock report of run 152 (``make spare-clock-report``) on the
+layouts of run 143. The quarter row is the quarter alone, counted from its
+own clock pin. The other rows count from the top's clock port.
 
 ================  =========  =========  ==============  ==============
 Scope             clk slow   clk fast   ring_clk slow   ring_clk fast
 ================  =========  =========  ==============  ==============
-quarter alone     1.292      0.532      0.567           0.228
-top registers     3.632      1.612      2.323           1.086
-``u_quarter_0``   3.509      1.601      2.418           1.173
-``u_quarter_1``   3.511      1.603      2.428           1.166
-``u_quarter_2``   3.426      1.538      2.443           1.137
-``u_quarter_3``   3.552      1.587      2.467           1.182
+quarter alone     1.358      0.557      0.725           0.279
+top registers     3.602      1.673      2.545           1.123
+``u_quarter_0``   3.527      1.590      2.589           1.236
+``u_quarter_1``   3.363      1.586      2.623           1.220
+``u_quarter_2``   3.541      1.666      2.623           1.172
+``u_quarter_3``   3.523      1.655      2.662           1.177
 ================  =========  =========  ==============  ==============
 
-The top's trunk to a quarter pin is therefore 2.1 to 2.3 ns on ``clk`` and
+The top's trunk to a quarter pin is therefore 2.0 to 2.2 ns on ``clk`` and
 about 1.9 ns on ``ring_clk`` at the slow corner, and 1.0 to 1.1 ns and about
-0.9 ns at the fast one. The spread of the four placements' means is
-0.127 ns (slow) and 0.065 ns (fast) on ``clk``, and 0.049 ns (slow) and
-0.045 ns (fast) on ``ring_clk``, within the report's own limit of 0.150 ns.
-The ``ring_clk`` spread was 0.161 ns at the slow corner on the top of run
-034, until delay cells were put in front of the early quarter pins after the
-tree (``flow/correlator/clock_balance.tcl``). The broadcast launch
+0.9 ns at the fast one. The spread of the four placements' means is 0.177 ns
+(slow) and 0.080 ns (fast) on ``clk``, and 0.073 ns (slow) and 0.064 ns
+(fast) on ``ring_clk``. The report's own limit is 0.150 ns, so the ``clk``
+spread at the slow corner misses it and the report fails on that item alone
+(section 11). ``u_quarter_1`` sees ``clk`` 0.16 to 0.18 ns before the other
+three placements, whose means lie within 0.018 ns of each other. The top's
+trunk reaches the ``clk`` pin of ``u_quarter_1`` at 2.008 ns at the slow
+corner, against 2.143 to 2.165 ns at the other three (run 143, the report of
+the top's ECO). The ``ring_clk`` spread was 0.161 ns at the slow corner on
+the top of run 034, until delay cells were put in front of the early quarter
+pins after the tree (``flow/correlator/clock_balance.tcl``). In run 143 that
+step puts an ``sg13g2_buf_16`` in front of the ``ring_clk`` pins of
+``u_quarter_1``, ``u_quarter_2`` and ``u_quarter_3``. It balances
+``ring_clk`` alone, and the same cells in front of the early ``clk`` pin
+were not kept (runs 153 and 154, section 11). The broadcast launch
 registers' clock entries sit higher up the tree since release 1.1 (section
 6.4).
 
-The next table gives the skew over the port registers, in ns, from the same
-report, against 0.5 ns on ``clk`` and 3 ns on ``ring_clk``.
+Since release 1.5 the quarter's tree is built to a skew of 0.10 ns. As
+built in run 143 it has 104 ps of skew over 1.277 to 1.381 ns of latency
+at the slow corner, by the layout tool's report, against 175 ps without
+the bound (run 144, ``runs/013_release_1_5.rst``). The figures below are
+those of the routed and extracted layout.
+
+The next table gives the skew over the port registers, in ns, from the
+clock report of run 152, against 0.5 ns on ``clk`` and 3 ns on
+``ring_clk``.
 
 ================  =========  =========  ==============  ==============
 Scope             clk slow   clk fast   ring_clk slow   ring_clk fast
 ================  =========  =========  ==============  ==============
-quarter           0.102      0.063      0.011           0.007
-top               0.200      0.094      0.031           0.013
+quarter           0.176      0.089      0.011           0.004
+top               0.105      0.039      0.037           0.010
 ================  =========  =========  ==============  ==============
 
-The quarter's own sign-off (run 128) reports a clock latency of 1.278 ns,
-a skew of 0.124 ns and a port-register skew of 0.055 ns on ``clk`` and
-0.009 ns on ``ring_clk`` at the slow corner. The top's sign-off (run 132)
-reports a clock latency of 3.439 ns and a port-register skew of 0.081 ns on
-``clk`` and 0.036 ns on ``ring_clk`` at the slow corner. Its skew of
-3.237 ns is set by the two spare flip-flops of group g33, which are sinks of
-a branch near the root of the ``clk`` tree and see the clock at 0.291 ns,
-against 3.528 ns at the latest register. Over the top's own registers and
-latches the arrival on ``clk`` spans 0.216 ns in the same run's arrival
-table. A spare flip-flop is held in reset and drives nothing, so its early
-clock times no path (section 13.2).
+The quarter's own sign-off (run 150) reports a clock latency of 1.342 ns,
+a skew of 0.199 ns and a port-register skew of 0.121 ns on ``clk`` and
+0.006 ns on ``ring_clk`` at the slow corner. The top's sign-off (run 151)
+reports a clock latency of 3.430 ns and a port-register skew of 0.060 ns on
+``clk`` and 0.026 ns on ``ring_clk`` at the slow corner. Its skew of
+1.664 ns is set by the spare flip-flop ``spare_g11_ff_1``, a sink of a
+branch of the ``clk`` tree that sees the clock at 1.866 ns, against
+3.530 ns at the latest sink. Over the top's own registers and latches the
+arrival on ``clk`` spans 0.173 ns (3.356 to 3.529 ns) in the same run's
+arrival table. A spare flip-flop is held in reset and drives nothing, so
+its early clock times no path (section 13.2).
 
-The quarter's slow timing view gives a minimum period of 8.286 ns at its
-``clk`` pin (run 121). The top's sign-off checks it against the 8.333 ns
-period with 0.047 ns to spare (run 132).
+The quarter's slow timing view gives a minimum period of 8.311 ns at its
+``clk`` pin (run 143). The top's sign-off checks it against the 8.333 ns
+period with 0.022 ns to spare (run 151).
 
 5.3 Reference of the port budgets
 ---------------------------------
@@ -312,11 +328,12 @@ reader without the procedure can write the same constraint with
 The written-out constraints (``quarter/quarter.sdc``) are written from the
 database behind its built tree at the slow corner, so each port delay keeps
 the reference pin that the procedure chose there and the file sources
-nothing. In those of release 1.4, written from the quarter of run 121,
-every ``clk`` budget counts from ``u_slot_hold.held_slot[9]$_DFF_PP0_/CLK``
+nothing. In those of release 1.5, written from the quarter of run 143, every
+``clk`` budget counts from ``u_config.g_mask[55].value[4]$_DFF_PP0_/CLK``
 and every ``ring_clk`` budget from
-``u_ring_node.reply_status[1]$_DFFE_PP0P_/CLK``. The two reset inputs carry
-no reference pin, because their bounds run from the port (section 7).
+``u_ring_node.u_core_ready_sync.synchronized$_DFF_PP0_/CLK``. The two reset
+inputs carry no reference pin, because their bounds run from the port
+(section 7).
 
 6 Port budgets
 ==============
@@ -378,14 +395,15 @@ pin OCV       0.10   0.05   5% derate on the top's clock insertion to the
 ECO shift     0.07   0.02   arrival moved at a pin by the routed top's ECO
 ============  =====  =====  ==================================================
 
-The parts were sized on the layouts of run 043. On those of release 1.4 the
-largest difference on the 20 correlation endpoints is 97 ps, with flat
-timing giving the smaller setup slack, and the top's trunk to the quarter
-pins is 2.1 to 2.3 ns at the slow corner (section 5.2), whose 5% is about
-0.11 ns (run 133). The bands were kept as they are, since the budgets come
-from the one rebudget of section 6.1. Flat timing, which carries the
-derates and its own extraction, is the check that the top keeps within them
-(section 6.3).
+The parts were sized on the layouts of run 043. On those of release 1.5 the
+largest difference on the 20 setup correlation endpoints is 161 ps, at
+``u_broadcast.corrected_strip[35]`` with flat timing giving the smaller
+setup slack, and the other endpoints differ by 23 ps at most. The top's
+trunk to the quarter pins is 2.0 to 2.2 ns at the slow corner (section 5.2),
+whose 5% is about 0.11 ns (run 152). The bands were kept as they are, since
+the budgets come from the one rebudget of section 6.1. Flat timing, which
+carries the derates and its own extraction, is the check that the top keeps
+within them (section 6.3).
 
 6.3 Budget record
 -----------------
@@ -409,66 +427,67 @@ Since release 1.1 ``make flat-timing`` fails where a share lies outside the
 budget: setup at slow against the maximum, hold at fast and at slow against
 the minimum. It failed so on release 1.0's layouts (run 069).
 
-The record in the repository is that of run 133, made on the layouts of
-runs 121 and 131. Flat timing passes in every placement, in both modes, for
+The record in the repository is that of run 152, made on the layouts of
+run 143 with their spare groups. Flat timing passes in every placement, in both modes, for
 setup at the slow corner and for hold at the fast and slow corners, and the
 top's share lies within the quarter's budget in every group and placement.
 The following table gives the worst slack by kind of endpoint and
-level in the functional mode, in ns. The four quarters differ by 1 ps at
+level in the functional mode, in ns. The four quarters differ by 2 ps at
 most, and the table gives the worst of them. A dash means that the record
 finds no endpoint of that kind within 2 ns.
 
 =================  ============  ==========  =========  =========
 Level              Endpoint      Setup slow  Hold fast  Hold slow
 =================  ============  ==========  =========  =========
-top                flip-flop     +0.213      +0.056     +0.220
-top                lockup latch  +0.000      +0.689     -
-top                memory        -           +0.049     +0.131
-top                output port   +0.169      +0.187     +0.657
-each quarter       flip-flop     +0.048      +0.083     +0.344
-each quarter       memory        +1.812      +0.030     +0.216
+top                flip-flop     +0.082      +0.087     +0.309
+top                lockup latch  +0.000      +0.629     +1.664
+top                memory        -           +0.070     +0.207
+top                output port   +0.627      +0.193     +0.623
+each quarter       flip-flop     +0.053      +0.080     +0.288
+each quarter       memory        -           +0.065     +0.334
 =================  ============  ==========  =========  =========
 
 The endpoints at 0.000 ns are exit lockup latches, which borrow what their
 input paths from the quarters need and count as met. In shift mode the
-worst flat slack is +0.820 ns, on the recovery from ``rst_n``, and the worst
-hold +0.030 ns.
+worst flat slack is +1.199 ns, on the recovery from ``rst_n``, and the worst
+hold +0.065 ns.
 
 The next table gives, for each functional port group, the largest setup
 share and the smallest hold share of the top, and the worst flat slack
-through the group's pins, in ns, with the placement of each (run 133).
+through the group's pins, in ns, with the placement of each (run 152).
 
 ========================================  ===========  =============  =============  ============  ============
 Ports                                     Budget       Largest setup  Smallest hold  Flat setup    Flat hold
                                           max / min    share          share          slack, slow   slack, fast
 ========================================  ===========  =============  =============  ============  ============
-``hit``                                   5.75/-0.15   5.174 (q2)     -0.017 (q1)    +1.493 (q2)   +0.206 (q0)
-``hit_west``, ``hit_east``                5.70/-0.05   5.136 (q2)     0.001 (q1)     +1.738 (q2)   +0.118 (q1)
-``strip``                                 7.15/0.00    7.061 (q0)     0.142 (q3)     +0.356 (q0)   +0.281 (q3)
-``crossing_phase``                        6.15/0.05    5.720 (q0)     0.403 (q3)     +1.634 (q0)   +0.594 (q3)
-``l1_write_address``                      6.15/0.00    5.944 (q0)     0.161 (q3)     +1.161 (q0)   +0.416 (q3)
-``l1_read``, ``l1_read_address``          6.85/0.00    6.471 (q0)     0.124 (q3)     +0.880 (q0)   +0.294 (q3)
+``hit``                                   5.75/-0.15   5.295 (q1)     -0.030 (q2)    +1.151 (q1)   +0.196 (q2)
+``hit_west``, ``hit_east``                5.70/-0.05   5.289 (q1)     -0.018 (q2)    +1.501 (q0)   +0.130 (q2)
+``strip``                                 7.15/0.00    6.704 (q0)     0.105 (q3)     +0.561 (q0)   +0.240 (q3)
+``crossing_phase``                        6.15/0.05    4.893 (q0)     0.203 (q3)     +2.362 (q0)   +0.397 (q3)
+``l1_write_address``                      6.15/0.00    5.435 (q0)     0.132 (q3)     +1.699 (q0)   +0.375 (q3)
+``l1_read``, ``l1_read_address``          6.85/0.00    5.377 (q0)     0.154 (q3)     +1.898 (q0)   +0.320 (q3)
 ``quarter_index``                         5.50/0.00    no path        no path        no path       no path
-``stub`` (out)                            6.00/0.05    5.039 (q0)     0.385 (q2)     +1.186 (q0)   +0.569 (q2)
-``l1_data``, ``l1_valid`` (out)           6.70/0.00    5.959 (q0)     0.336 (q2)     +0.921 (q0)   +0.477 (q3)
-``ring_in``                               4.95/0.30    4.182 (q2)     0.878 (q0)     +93.236 (q1)  +1.120 (q0)
-``ring_out`` (out)                        10.65/0.80   10.364 (q0)    0.947 (q3)     +88.574 (q0)  +1.120 (q1)
-``scan_in[7:0]``                          6.25/0.05    5.109 (q2)     0.139 (q3)     +1.470 (q3)   +0.228 (q3)
-``scan_out[7:0]`` (out)                   5.50/0.00    latch          0.303 (q2)     +0.000 (q0)   +0.689 (q2)
-``scan_in[8]``                            51.40/0.30   50.755 (q1)    0.607 (q3)     +48.375 (q1)  +0.708 (q3)
-``scan_out[8]`` (out)                     30.00/0.00   latch          0.621 (q1)     +43.730 (q0)  +0.871 (q1)
+``stub`` (out)                            6.00/0.05    4.765 (q0)     0.411 (q2)     +1.297 (q0)   +0.650 (q2)
+``l1_data``, ``l1_valid`` (out)           6.70/0.00    5.812 (q0)     0.337 (q2)     +1.276 (q0)   +0.443 (q3)
+``ring_in``                               4.95/0.30    4.278 (q1)     0.852 (q1)     +91.651 (q1)  +1.146 (q2)
+``ring_out`` (out)                        10.65/0.80   8.329 (q0)     0.991 (q3)     +90.581 (q0)  +1.146 (q3)
+``scan_in[7:0]``                          6.25/0.05    5.217 (q1)     0.227 (q3)     +1.448 (q3)   +0.317 (q3)
+``scan_out[7:0]`` (out)                   5.50/0.00    latch          0.353 (q2)     +0.000 (q0)   +0.677 (q2)
+``scan_in[8]``                            51.40/0.30   50.765 (q1)    0.578 (q3)     +48.122 (q1)  +0.722 (q3)
+``scan_out[8]`` (out)                     30.00/0.00   latch          0.435 (q1)     +44.368 (q0)  +0.629 (q1)
 ========================================  ===========  =============  =============  ============  ============
 
 The ring outputs of ``u_quarter_0`` feed the top's ``ring_out`` registers
 in the east region, about 9.7 mm from the quarter's pins, the ring's longest
-hop. Their setup share was 10.842 ns on the top of run 126, 0.192 ns over
-the maximum, although the path had 88 ns of flat slack at the 100 ns
-``ring_clk`` period. The top's ECO now bounds that data path at 10.40 ns
-(section 6.4), and the share is 10.364 ns (run 133). Of the shares, the
-smallest margin is +0.051 ns, the hold share of ``hit_west`` and
-``hit_east`` at ``u_quarter_1``, and the smallest setup margin +0.089 ns,
-``strip`` at ``u_quarter_0``. Section 9 of the record gives every share
-with its margin, in both modes.
+hop. Their setup share was 10.842 ns on release 1.4's top of run 126,
+0.192 ns over the maximum, although the path had 88 ns of flat slack at the
+100 ns ``ring_clk`` period. The top's ECO has bounded that data path at
+10.40 ns since then (section 6.4). On the layouts of release 1.5 the share
+is 8.329 ns, with +90.581 ns of flat slack (run 152). Of the shares, the
+smallest margin is +0.032 ns, the hold share of ``hit_west`` and
+``hit_east`` at ``u_quarter_2``, and the smallest setup margin +0.411 ns,
+``hit_west`` and ``hit_east`` at ``u_quarter_1``. Section 9 of the record
+gives every share with its margin, in both modes.
 
 6.4 The top's flow and the budgets
 ----------------------------------
@@ -506,9 +525,10 @@ views that hold the top to the budgets keep the ring outputs' real times, so
 the ring return from ``u_quarter_0`` to the top's ``ring_out`` registers,
 whose 100 ns period hides it from every timing check of the top, is held by
 the top's ECO alone. ``constraints/correlator_eco.sdc`` bounds its data path
-at 10.40 ns: the budget of 10.65 ns less the 0.07 ns by which the top's
-register clock there leads ``u_quarter_0``'s mean arrival at the slow
-corner, and 0.18 ns for the sign-off's extraction.
+at 10.40 ns, which is the budget of 10.65 ns less 0.18 ns for the
+sign-off's extraction and less the 0.07 ns by which the top's register
+clock there led ``u_quarter_0``'s mean arrival at the slow corner on
+release 1.4's top (run 126).
 
 7 Resets and modes
 ==================
@@ -542,11 +562,11 @@ run 043 (3.396 and 3.332 ns, both at ``u_quarter_0``) and the 0.20 ns setup
 guard band. The top's flow holds its trunks to the quarter pins within
 3.2 ns (``constraints/correlator_flow.sdc``), below the shares of run 043,
 so that the rebuilt top leaves margin under the quarter's bound. Since
-release 1.1 the top's ECO holds that bound too. On the top of run 126 the
-share is at most 2.942 ns for ``rst_n`` and 2.393 ns for ``ring_rst_n``,
+release 1.1 the top's ECO holds that bound too. On the top of run 143 the
+share is at most 2.743 ns for ``rst_n`` and 2.898 ns for ``ring_rst_n``,
 both at ``u_quarter_0``, within the 3.633 and 3.533 ns that the quarter's
-bounds leave, and flat timing of the shift mode leaves +0.820 ns on the
-recovery from ``rst_n`` (run 133).
+bounds leave, and flat timing of the shift mode leaves +1.199 ns on the
+recovery from ``rst_n`` (run 152).
 
 After a core reset ends, the first crossing starts at the top's second
 edge, since the top's phase register resets to 1 and its launch register
@@ -554,10 +574,18 @@ and each quarter's phase register to 2 (specification section 2.2). The two
 synchronizers of a level see the same ``rst_n``, so the levels can release
 a cycle apart; either way each level is out of reset at that second edge and
 samples the first crossing's hits there. With the two synchronizer stages,
-that edge is the fourth ``clk`` edge after ``rst_n`` rises. A
-``crossing_sync`` pulse in the cycle that it starts is in step and the first
-crossing is processed like any other; a pulse elsewhere aligns the phase,
-and the crossings before it are free (specification section 2.3).
+that edge is the fourth ``clk`` edge after ``rst_n`` rises. While the
+top's launch register is still in reset the quarters' phase holds 2, so the
+quarters also sample hits at edges that start no crossing of the top's.
+Since release 1.5 each sample keeps whether ``crossing_phase`` showed the
+top in phase 2 in the cycle that the sampling edge ends, and the merged
+flags load only such a sample. The stub lanes therefore stay empty until
+the stubs of the first crossing sampled after the reset, whether the
+quarters' reset ends with the top's or a cycle before or after it
+(specification section 2.2). A ``crossing_sync`` pulse in the cycle that
+it starts is in step and the first crossing is processed like any other; a
+pulse elsewhere aligns the phase, and the crossings before it are free
+(specification section 2.3).
 
 ``scan_en`` and ``test_mode`` reach every quarter from the top's pins. Each
 mode's constraints hold them by case analysis, and they carry no budget.
@@ -590,14 +618,14 @@ says. The nine exit latches are placed with the stitching, which orders each
 chain by location after placement. Every latch is ``sg13g2_dllrq_1``, open
 while its chain's clock is low, so that the next element's first flip-flop
 takes at each edge the bit of the edge before wherever the clock trees
-differ. On the layout netlists of runs 121 and 126 a quarter chain holds
-420 or 421 flip-flops on ``clk`` and 36 on ``ring_clk``, and a top chain
-2,153 or 2,157 on ``clk`` and 188 on ``ring_clk``, quarters included, with
-four lockup latches (``make spare-scan-shift``). The spare flip-flops are on
+differ. On the layout netlists of run 143 a quarter chain holds 420 or
+421 flip-flops on ``clk`` and 36 on ``ring_clk``, and a top chain 2,153 to
+2,158 on ``clk`` and 188 on ``ring_clk``, quarters included, with four
+lockup latches (``make spare-scan-shift``, run 152). The spare flip-flops are on
 no chain. Where the stitching ends a chain on a flip-flop without reset,
 the top's ECO swaps it with the nearest flip-flop before it that has a reset
 (``flow/scan_end.tcl``), so that no scan output is unknown after a reset.
-In run 126 it does so on chain 8.
+In run 143 it does so on chain 8.
 
 In ``shift`` both clocks run at 25 MHz (40 ns) with ``scan_en`` and
 ``test_mode`` at 1. The following table gives the quarter's shift budgets,
@@ -618,13 +646,13 @@ half the period (21.838 ns at most in run 043), against 12.183 ns at
 ``u_quarter_3``, which the top's scan input port feeds directly.
 
 The top's own shift constraints give its scan ports 10 ns. In shift mode
-the quarter's sign-off reports +0.333 ns at the slow corner, on a recovery
-path from ``rst_n``, and +0.014 ns of hold at the fast one (run 128). The
-top's sign-off reports +1.892 ns at slow, also on a recovery path from
-``rst_n``, and +0.053 ns of hold at fast (run 132). The scan shift
+the quarter's sign-off reports +0.499 ns at the slow corner, on a recovery
+path from ``rst_n``, and +0.022 ns of hold at the fast one (run 150). The
+top's sign-off reports +2.344 ns at slow, also on a recovery path from
+``rst_n``, and +0.068 ns of hold at fast (run 151). The scan shift
 simulation passes all nine chains of both levels on the layout netlists of
-runs 121 and 126, and fails on chain 3 alone of a quarter copy with that
-chain cut (``make spare-scan-shift-fault``).
+run 143, and fails on chain 3 alone of a quarter copy with that chain cut
+(``make spare-scan-shift-fault``, run 152).
 
 9 Power
 =======
@@ -648,14 +676,14 @@ top        ``VDD``, ``VSS`` on horizontal     Metal1 rails, TopMetal1 straps 2.2
 
 The quarter's straps follow the 100 um pitch of the hit groups and stand
 midway between them, ``VDD`` and ``VSS`` in turn. In the abstract of run
-121 they are 15 of ``VSS``, the first at x = 85 um, and 14 of ``VDD``, the
+143 they are 15 of ``VSS``, the first at x = 85 um, and 14 of ``VDD``, the
 first at x = 185 um, each net repeating every 200 um. A fifteenth ``VDD``
 pin is a short TopMetal1 strap at x = 1,476.62 um between the two SRAMs,
 201 um high from the south edge. The via stacks from the straps down to the
 rails are two cuts wide in the quarter and one cut wide at the top.
 
 The top's TopMetal2 straps run the whole 12,000 um, ``VSS`` at
-y = 25 + 50k um and ``VDD`` at y = 50k um (run 126). Over each quarter the
+y = 25 + 50k um and ``VDD`` at y = 50k um (run 143). Over each quarter the
 straps at y = 25 to 450 um cross its TopMetal1 straps, and a TopVia2 joins
 them wherever both are of the same net, nine times on every full-height
 quarter strap and four times on the short one. The top's own TopMetal1
@@ -663,7 +691,7 @@ straps also run over the quarters, between the quarters' straps, and join
 only the TopMetal2 straps there. Their pitch of 50.4 um between nets and the
 quarters' 100 um, with the 15 um offset of each instance, leave at least
 3.6 um between the edges of a top strap and a quarter strap in every
-placement (run 126).
+placement (run 143).
 
 9.2 Static drop
 ---------------
@@ -675,20 +703,19 @@ levels, because their drops add. The quarter has 2% and the top's grid
 =========  ======  ==================  ===========  ===========================
 Level      Limit   Worst drop          Power        Run
 =========  ======  ==================  ===========  ===========================
-quarter    2%      0.227% (2.72 mV),   17.18 mW     128, sign-off ``ir``
+quarter    2%      0.243% (2.92 mV),   17.35 mW     150, sign-off ``ir``
                    on ``VDD``
-top        1%      0.307% (3.68 mV),   85.12 mW,    132, sign-off ``ir``
+top        1%      0.311% (3.73 mV),   86.36 mW,    151, sign-off ``ir``
                    on ``VSS``          quarters
                                        included
 =========  ======  ==================  ===========  ===========================
 
 Power is that of the testbench's workload at the typical corner. The top's
-figure counts each quarter with the 17.18 mW of the quarter's own run. The
-worst place in the quarter is the flip-flop
-``u_config.g_read_group[2].g_used.value[6]`` at (879.4, 412.5) um, and at the
-top the clock buffer ``clkbuf_leaf_2_clk`` at (7,661.5, 635.5) um. The other
-rail drops 0.201% (2.41 mV) on ``VSS`` in the quarter and 0.209% (2.50 mV)
-on ``VDD`` at the top. Both levels stay well inside their shares.
+figure counts each quarter with the 17.35 mW of the quarter's own run. The
+worst place in the quarter is the clock buffer ``clkbuf_leaf_0__00340_`` at
+(10.6, 411.7) um, and at the top the clock buffer ``clkbuf_leaf_5_clk`` at
+(7,670.6, 634.7) um. The other rail drops 0.229% (2.74 mV) on ``VSS`` in
+the quarter and 0.254% (3.05 mV) on ``VDD`` at the top. Both levels stay well inside their shares.
 
 10 Antennas at the boundary
 ===========================
@@ -703,60 +730,77 @@ quarter through its abstract. The top therefore places an antenna diode
   the top's rows.
 - Beside every top-level gate input that a quarter output drives.
 
-Clock and supply nets get none. The top of run 126 holds 3,165 such diodes
-and 131 that the router's antenna repair added, 3,296 ``sg13g2_antennanp``
-in all. The quarter's abstract of run 121 carries the antenna gate area of
+Clock and supply nets get none. The top of run 143 holds 3,165 such diodes
+and 135 that the router's antenna repair added, 3,300 ``sg13g2_antennanp``
+in all. The quarter's abstract of run 143 carries the antenna gate area of
 its 662 input pins and the diffusion area of its 146 outputs. The top's
-whole sign-off (run 132) passed its antenna check.
+whole sign-off (run 151) passed its antenna check.
 
 The kit's antenna deck made stricter, so that a diode counts for a layer
 only where that layer or one below joins it to the gate (``make
 antenna-strict``), found no marker in any of its 31 rules on the merged GDS
-of runs 034 and 060, nor on those of release 1.3 (run 117). It has not been
-run on the layouts of release 1.4.
+of runs 034 and 060, nor on those of release 1.3 (run 117), nor on the
+spare GDS files of both levels of release 1.4 (run 136), nor on those of
+release 1.5 (run 158).
 
 The diodes at the quarter inputs do not stand where this step puts them.
-In run 126 no diode lies below y = 510.30 um, the first row above the 40 um
+In run 143 no diode lies below y = 510.30 um, the first row above the 40 um
 band over the north edges (section 3.2), while the edges are at
 y = 469.14 um. Each of these diodes therefore stands at least 41 um from its
 pin, and the router may join it to the net on any layer. The band holds no
-cell at all in run 126, so the detailed placement at the end of this step
+cell at all in run 143, so the detailed placement at the end of this step
 is the likely cause, but that has not been confirmed. The sign-off's
 antenna check passes with the diodes where they are.
 
 11 Open items
 =============
 
-After the one rebudget the quarter of release 1.4 signs off (run 128,
+After the one rebudget the quarter of release 1.5 signs off (run 150,
 SIGNOFF PASS with 31 checks), and so does the top with the quarter's views
-(run 132, SIGNOFF PASS with 31 checks). Flat timing passes in all four
-placements in both modes, and the top's share lies within the quarter's
-budget everywhere (run 133). The following are open, or were not run:
+(run 151, SIGNOFF PASS with 31 checks, its ``levels`` check on the quarter
+of run 150). Flat timing passes in all four placements in both modes, and
+the top's share lies within the quarter's budget everywhere, with a
+smallest margin of +0.032 ns (run 152). The following are open, or were not
+run:
 
 - Design review finding E2, a core reset asserted within the setup and hold
   window of the ``clk`` edge that loads a reply, is open. Its fix was mapped
   onto the spare cells of release 1.3's layouts (section 13.4), and that
-  mapping must be made again on the layouts of release 1.4 before the fix is
+  mapping must be made again on the layouts of release 1.5 before the fix is
   made. Finding E8, a write that stands under status 0x02, is the outcome
   that interface section 5.1 gives.
-- Design review finding S12 still holds on the top of run 126. The first
-  stage of ``u_core_reset`` is a scan flip-flop on chain 7, at position 228
+- Design review finding S12 still holds on the top of run 143. The first
+  stage of ``u_core_reset`` is a scan flip-flop on chain 6, at position 378
   of the scan check's member list, ahead of the second stage at position
-  282 (``make spare-scan-shift``). Specification section 7 keeps a
+  380 (``make spare-scan-shift``, run 152). Specification section 7 keeps a
   synchronizer's first stage off the chains.
-- The top's sign-off leaves out the kit's extra rule decks (run 132).
+- Design review finding M6 is open. No run combines a quarter reset offset
+  with a reserve register, and the pulse trains of the cases take two fixed
+  shapes.
+- The clock report of run 152 fails on one item. At the slow corner the
+  four placements' mean arrival on ``clk`` spreads over 0.177 ns, against
+  the report's own limit of 0.150 ns, since ``u_quarter_1`` sees the clock
+  0.16 to 0.18 ns before the other three (section 5.2). The spread is
+  0.080 ns at the fast corner, and 0.073 ns and 0.064 ns on ``ring_clk``,
+  and every other item of the report passes. Delay cells in front of the
+  early quarter pins, as the top's flow puts in front of the ``ring_clk``
+  pins, left the strip SRAM's read paths 0.31 to 0.35 ns short at the
+  global route (runs 153 and 154), and were not kept. Flat timing, which
+  times the four placements with their real arrivals, and the budget gate
+  pass with the spread.
+- The top's sign-off leaves out the kit's extra rule decks (run 151).
   ``make spare-min-area`` checks their rules M3.d and M4.d over the merged
-  GDS of run 126 with the quarter's own GDS in place, and passes. The other
-  extra rules have not been run on the top. The quarter's own sign-off runs
-  them all.
+  GDS of run 143 with the quarter's own GDS in place, and passes (run 152).
+  The other extra rules have not been run on the top. The quarter's own
+  sign-off runs them all (run 150).
 - The antenna diodes at the quarter inputs stand 41 um or more from their
   pins (section 10). The strict antenna deck is not one of the steps of
-  ``make signoff``; run by hand on both spare GDS files of release 1.4 (run
-  136), it marks nothing in any of its 31 rules.
+  ``make signoff``. Run by hand on both spare GDS files of release 1.5 (run
+  158), it marks nothing in any of its 31 rules.
 - The top's sign-off times each quarter through its timing views, not flat,
   does not see the clock crossings inside the quarters, and checks DRC and
-  LVS with the quarters and the SRAMs as black boxes. Run 133 is therefore
-  the only timing across both levels, and the quarter's own run 128 the only
+  LVS with the quarters and the SRAMs as black boxes. Run 152 is therefore
+  the only timing across both levels, and the quarter's own run 150 the only
   crossing, DRC and LVS check inside it. The SRAMs are checked inside by
   neither run.
 - Neither sign-off run checked density. Both note that the router's checker
@@ -765,70 +809,65 @@ budget everywhere (run 133). The following are open, or were not run:
   the shift mode were not searched and the reset crossings are listed with
   a reason and not verified, that the static drop assumes ideal supplies at
   the supply pins, and that power leaves out glitches.
-- Mutants survive the testbench at both levels. In run 128 two of 30
-  survive. Survivor 8, a clock inverted at a clock gate, differs only in
-  results that specification section 6.5 leaves free. In run 132 two of 30
-  and two of the 20 control mutants survive (survivors 3, 23, 91 and 95).
-  Survivors 3, 91 and 95 are equivalent at the ports
-  (``runs/007_first_pass.rst``; the arguments were read again against the
-  RTL of release 1.4). Survivor 16 of the quarter and survivor 23 of the
-  top are one mutant, ``visible_hits`` in ``hit_capture`` without its
-  reset. Where both levels leave reset at the same edge, as in the
-  sign-off's bench, the register's reset value reaches only the z merge,
-  which loads again at the next edge before the slot encoder reads it, so
-  the mutant is equivalent at the ports. With the quarters' reset ending a
-  cycle after the top's, it puts stubs of hits taken during the quarters'
-  reset on the lanes of the crossing before the first, which specification
-  section 2.3 requires empty. The case ``reset_quarter_late`` checks those
-  lanes, and ``make hit-capture-mutant-case`` shows it failing on the
-  mutant (``tests/cases/hit_capture_no_reset.patch``).
+- Mutants survive the testbench at both levels. In run 150 one of 30
+  survives, survivor 8, a clock inverted at a clock gate, which differs only
+  in results that specification section 6.5 leaves free, and all 20 control
+  mutants are caught. In run 151 two of 30 and two of the 20 control mutants
+  survive (survivors 3, 23, 91 and 95). Survivors 3, 91 and 95 are
+  equivalent at the ports, as ``runs/007_first_pass.rst`` argues. Survivor
+  23 is ``visible_hits`` in ``hit_capture`` without its reset. From release
+  1.5 the merged flags load no sample taken before the top's first crossing
+  after a reset, so the register's reset value reaches no output whatever
+  the quarters' reset offset, and the mutant is equivalent at the ports.
+  ``make hit-capture-mutant-case``, which shows the mutant failing
+  ``reset_quarter_late`` on release 1.4, now runs only at commit
+  ``7ce0f2b``.
 - Gate-level simulation with delays has not been run, so the timing window
   of finding E2 is not simulated.
 
-12 Release 1.4
+12 Release 1.5
 ==============
 
-Release 1.4 lays both levels out again from the RTL, which carries the
-register port of release 1.2 and mends the L1 read sequencing around
-out-of-step ``crossing_sync`` pulses and the first crossing after a core
-reset. The spare groups of release 1.3 are added to the new routed layouts
-by the same scripts. The following table gives what an integrator of
-release 1.3 must take over.
+Release 1.5 lays both levels out again from the RTL, which mends two faults
+of release 1.4: hits sampled after a core reset at an edge that starts no
+crossing of the top's reached the stub lanes, and a frame behind a run of
+out-of-step ``crossing_sync`` pulses could load its strip word before the
+word was stored. The spare groups are added to the new routed layouts by
+the same scripts. The following table gives what an integrator of release
+1.4 must take over.
 
 ==============================  =================================================
-Item                            Release 1.4
+Item                            Release 1.5
 ==============================  =================================================
 Ports, pins, pin order          unchanged. The quarter LEF's pins, their shapes
-                                and order, and its outline equal release 1.3's
-                                (obstructions and antenna figures aside), and
-                                both sign-offs hold the spare groups to the
-                                routed layouts' ports, pins, pin order and
-                                outline (runs 128 and 132)
-Outlines, budgets               unchanged
-Placement                       new, both levels laid out again (runs 120 to
-                                126). The quarters' origins and orientation and
+                                and order, and its outline equal release 1.4's
+                                (obstructions and antenna figures aside)
+Outlines, budgets               unchanged. ``crossing_phase`` also feeds one
+                                register beside the hit capture, timed against
+                                the same budget (interface section 3)
+Placement                       new, both levels laid out again (runs 139 to
+                                148). The quarters' origins and orientation and
                                 the top's SRAM are where they were (section 3.1)
-Clock trees and scan chains     new (sections 5.2 and 8)
-Quarter timing views            new, from the quarter of run 121 (minimum period
-                                8.286 ns at ``clk``, section 5.2)
-Quarter netlist, SPEF, GDS      new, from the quarter of run 121
-Top GDS and netlist             new, from the top of run 126 with that quarter
+Clock trees and scan chains     new; the quarter's tree is bounded to 0.10 ns
+                                of skew (section 5.2)
+Quarter timing views            new, from the quarter of run 143
+Quarter netlist, SPEF, GDS      new, from the quarter of run 143
+Top GDS and netlist             new, from the top of run 143 with that quarter
                                 merged
-Spare lists                     new, 24 groups in the quarter and 38 at the top
-                                (section 13)
-Constraints                     unchanged (``constraints/``). The written-out
-                                quarter constraints name other reference
-                                registers (section 5.3)
-Budget record                   new, run 133 (section 6.3)
-Behaviour                       reset phases and L1 sequencing, specification
-                                sections 2.2, 2.3, 3.2, 3.3, 4.8, 5.3 and 5.4,
-                                and interface section 5
-Reset timing                    the first crossing after a core reset starts at
-                                the fourth ``clk`` edge after ``rst_n`` rises
-                                (section 7)
+Spare lists                     new (section 13)
+Constraints                     unchanged (``constraints/``)
+Budget record                   new, run 152 (section 6.3)
+Behaviour                       the stub lanes are empty until the stubs of the
+                                first crossing sampled after a core reset,
+                                whatever the quarters' reset offset; a frame
+                                starts only once its strip word is stored, so
+                                out-of-step pulses that hold a read back hold
+                                its frame and the frames queued behind it
+                                (specification sections 2.2, 5.4 and 5.5,
+                                interface section 5)
 ==============================  =================================================
 
-The views of release 1.4 are in ``handoff/`` and in the package of ``make
+The views of release 1.5 are in ``handoff/`` and in the package of ``make
 handoff``.
 
 
@@ -837,11 +876,11 @@ handoff``.
 
 Both levels carry spare cells in their base layers, so that a late fix can
 be made in metal and vias alone. Release 1.3 added them to the routed
-layouts of release 1.2, and release 1.4 adds them with the same scripts to
-its new routed layouts (runs 121 and 126). They change no function, port,
-pin, outline, budget or placement of an existing cell, and no scan chain.
-The sign-off of each level finds no cell of the routed layout removed,
-moved or resized (runs 128 and 132). The spares stand in groups, each
+layouts of release 1.2, and releases 1.4 and 1.5 add them with the same
+scripts to their new routed layouts (run 143 in release 1.5). They change
+no function, port, pin, outline, budget or placement of an existing cell,
+and no scan chain. The sign-off of each level finds no cell of the routed
+layout removed, moved or resized (runs 150 and 151). The spares stand in groups, each
 group the same mix of cells. Every input of a spare is tied to a tie cell of
 its own group, but for the spare flip-flops' clock pins, which are sinks of
 existing clock nets. A fix cuts a spare's input from its tie and joins it
@@ -883,9 +922,9 @@ tiehi_0/1    ``sg13g2_tiehi``          ties of the inputs, new constants for a f
 A group holds 16 cells, 12 spares and 4 ties, on 70.6 um of row and
 266.7 um2. The kit has no separate clock buffer cell. The quarter's clock
 tree is built from ``sg13g2_buf_1`` to ``sg13g2_buf_16``, most leaves from
-``sg13g2_buf_2`` and ``sg13g2_buf_4`` (run 121). The top's is built mostly
+``sg13g2_buf_4`` and ``sg13g2_buf_2`` (run 143). The top's is built mostly
 from the inverters ``sg13g2_inv_1`` to ``sg13g2_inv_16``, most leaves from
-``sg13g2_inv_4`` (run 126).
+``sg13g2_inv_4`` (run 143).
 
 13.2 Ties, clocks and outputs
 -----------------------------
@@ -923,39 +962,45 @@ buffers, clock inverters and flip-flops from a cell of strength 8 or more,
 and it costs three times a leaf for its length beyond 35 um, since all below
 it moves a little. A net below clock inverters counts as a branch only where
 their number is even, so that it carries the clock and not its inverse. The
-top's tree of release 1.4 is built mostly of inverters, and near
-``register_port`` only its branches had room.
+top's tree is built mostly of inverters in release 1.5 as in release 1.4,
+and on release 1.4's top only its branches had room near
+``register_port``.
 
 A branch is taken only where every sink's slew at the slow corner is under
 0.150 ns, since a long trunk's far end has slews that a buffer takes and a
 register's clock pin may not. In run 107 a top with leaves alone failed the
 sign-off's clock slew limit of 150 ps (199.5 ps at ``spare_g07_ff_1``), and
 in run 111 one with any branch failed it too (378.8 ps at
-``spare_g03_ff_1``, on a trunk of 1.7 mm). In run 126 this bound left 13
+``spare_g03_ff_1``, on a trunk of 1.7 mm). In run 143 this bound left 12
 branches out. The top also holds every net that a spare flip-flop joins to
 the same bound (``SPARE_CLOCK_SLEW_NS``), and moves a spare flip-flop whose
-net's sinks go over it to the next net. The bound was set after the top of
-run 122 failed the sign-off's clock slew limit with 165 ps at
+net's sinks go over it to the next net. The bound was set after release
+1.4's top of run 122 failed the sign-off's clock slew limit with 165 ps at
 ``spare_g03_ff_1``, which had joined a ``ring_clk`` leaf 580 um away. In run
-126 no spare flip-flop had to move.
+143 three spare flip-flops moved to the next net, ``spare_g08_ff_0`` and
+``spare_g08_ff_1`` from a ``ring_clk`` branch whose sinks' slew reached
+0.158 and 0.155 ns, and ``spare_g11_ff_0`` from a ``clk`` branch whose
+sinks' slew reached 0.162 ns.
 
 The following table gives where the spare flip-flops stand, from the
-insertion logs of runs 121 and 126, with the largest distance of one from
-its net's nearest pin.
+insertion log of run 143, with the largest distance of one from its net's
+nearest pin.
 
 ========  ==========  ============  ====================
 Level     On leaves   On branches   Farthest from a pin
 ========  ==========  ============  ====================
-quarter   48          0             126.7 um
-top       59          17            127.1 um
+quarter   50          0             324.3 um
+top       51          11            144.5 um
 ========  ==========  ============  ====================
 
-The two flip-flops of the top's group g33 join a branch near the root of
-the ``clk`` tree and see the clock at 0.291 ns at the slow corner, about
-3.1 ns before the top's registers (run 132). A fix that uses them as registers of the design
-moves their clock pins to a leaf first. No clock cell is added, moved or
-resized. Every spare output is left open, and every spare and tie is marked
-not to be touched in the layout database.
+The flip-flop ``spare_g11_ff_1`` of the top's group g11 joins a branch of
+the ``clk`` tree and sees the clock at 1.866 ns at the slow corner, 1.5 to
+1.7 ns before the top's own registers (3.356 to 3.529 ns), and the two of
+group g06, also on a branch, see it at 2.147 ns (run 151). A fix that uses
+such a flip-flop as a register of the design moves its clock pin to a leaf
+first. No clock cell is added, moved or resized. Every spare output is left
+open, and every spare and tie is marked not to be touched in the layout
+database.
 
 13.3 Places
 -----------
@@ -985,40 +1030,42 @@ and 10 um are left for the shift of a group's place once its cells are set.
 Each cell stands within 50 um of its group's planned place where a free
 site allows, else at the free site nearest to that place, and the check
 fails a group whose cells stand more than 60 um from the mean of their
-centres. The largest distance of a spare from its group's place is 42.8 um
-in the quarter (run 121) and 50.3 um at the top (run 126), where
-``spare_g31_ff_1`` found no free site within 50 um.
+centres. The largest distance of a spare from its group's place is 49.2 um
+in the quarter and 48.2 um at the top (run 143). In the quarter
+``spare_g17_ff_1`` found no free site within 50 um and stands at the free
+site nearest to its group's place.
 
-The following table gives the plan of each level (runs 121 and 126,
+The following table gives the plan of each level (run 143,
 ``plan_summary.txt``), with the register farthest from its nearest group
-(``make spare-distance``).
+(``make spare-distance``, run 152).
 
 ==================================  ================  ================
 Figure                              Quarter           Top
 ==================================  ================  ================
-Registers (flip-flops, latches,     3,502             3,927
+Registers (flip-flops, latches,     3,503             3,933
 clock gates)
 Port groups                         6                 -
-Groups                              24                38
-Spare cells and ties                384               608
-Placed cells before the spares      29,417            22,862
+Groups                              25                31
+Spare cells and ties                400               496
+Placed cells before the spares      29,498            23,580
 (fill aside)
-Share                               1.31%             2.66%
-Farthest register from a group      141.1 um          140.8 um
+Share                               1.36%             2.10%
+Farthest register from a group      139.8 um          145.2 um
 ==================================  ================  ================
 
-In the quarter, 19 of the 24 groups stand in the north half, at y = 315 um
+In the quarter, 20 of the 25 groups stand in the north half, at y = 315 um
 or more, toward the edge that holds all the pins. The other five stand in
-the south half, ``g01`` and ``g04`` west of the SRAMs and ``g17``, ``g19``
-and ``g21`` east of them. At the top, the 21 groups ``g17`` to ``g37`` stand
-in the east end, east of x = 9,750 um, and all but ``g36`` and ``g37``
-reach 200 to 508 registers within 135 um. The other 17 stand in the band north of the
-quarters, from x = 855 to 9,595 um, and reach 1 to 146 registers each.
+the south half, ``g01`` and ``g04`` west of the SRAMs and ``g20``, ``g21``
+and ``g22`` east of them. At the top, the 19 groups ``g12`` to ``g30`` stand
+in the east end, east of x = 9,750 um, and all but ``g27`` and ``g30``
+reach 211 to 503 registers within 135 um. The other 12 stand in the band
+north of the quarters, from x = 875 to 8,895 um, and reach 9 to 126
+registers each.
 
 13.4 First use: the fix of design review E2
 -------------------------------------------
 
-Design review finding E2 stays open in release 1.4. Its fix gives
+Design review finding E2 stays open in release 1.5. Its fix gives
 ``register_port`` a reset of its own that is asserted and released at
 ``clk`` edges: a register without reset samples the core reset tree at every
 edge, and a multiplexer passes that register, or in ``test_mode`` the reset
@@ -1033,11 +1080,12 @@ loaded at the first edge of a reset then reports 0x01 with the register's
 reset value, which interface section 5.1 would have to add.
 
 The fix was mapped onto release 1.3's final layouts (run 110, at commit
-``6847001``), from their DEF files and netlists. The layouts of release 1.4
-are new, with other groups, nets and cells, and the register port is now
-synthesized from the RTL, so the ECO cells that the mapping names are gone.
-The mapping, its groups and its wire lengths must therefore be made again on
-the layouts of release 1.4 before the fix is made. The fix has not been
+``6847001``), from their DEF files and netlists. The layouts of releases
+1.4 and 1.5 are each new, with other groups, nets and cells, and the
+register port is synthesized from the RTL since release 1.4, so the ECO
+cells that the mapping names are gone. The mapping, its groups and its wire
+lengths must therefore be made again on the layouts of release 1.5 before
+the fix is made. The fix has not been
 made, routed or timed. The following table keeps release 1.3's mapping as
 its record, with wire lengths centre to centre and Manhattan.
 

@@ -7,6 +7,144 @@ Stub correlator: release notes
 ###############################
 
 ===================================
+Stub correlator: release 1.5
+===================================
+
+1 What changed and why
+======================
+
+Simulation of release 1.4's RTL at the top's ports showed two faults, which
+no document listed (``runs/013_release_1_5.rst``, design review section 8):
+
+- After a core reset the quarter's phase holds 2 while the top's launch
+  register is still in reset, so the quarters sampled hits at edges that
+  start no crossing of the top's. The stubs of those hits reached the lanes
+  of the crossing before the first after the reset, which specification
+  section 2.3 requires empty.
+- Out-of-step ``crossing_sync`` pulses in several phase 2 cycles in a row
+  took away every edge that starts phase 0, so the L1 read waited while the
+  derandomizer went on counting crossing boundaries, and the frame loaded
+  its strip word, and behind eight pulses its first list words, before they
+  were stored.
+
+Release 1.5 mends both in the RTL and lays both levels out again from it:
+
+- With each hit sample the quarter keeps whether ``crossing_phase`` showed
+  the top in phase 2 in the cycle that the sampling edge ends, and the
+  merged flags load only such a sample (specification section 2.2). The
+  stub lanes are empty until the stubs of the first crossing sampled after
+  a core reset, whether the quarters' reset ends with the top's or a cycle
+  before or after it.
+- A frame starts only once the strip word of its entry is stored, so pulses
+  that hold a read back hold its frame and the frames queued behind it, and
+  every data word leaves after it is stored (specification sections 5.4 and
+  5.5, interface section 5). In step nothing moves: the stub latency stays
+  18 cycles and a frame still starts at crossing t + 4 + BROADCAST_EXTRA.
+- ``crossing_phase`` also feeds the register that keeps the judgement
+  beside the hit capture, and the quarter's sign-off times that path
+  against the port's budget (interface section 3).
+- Both levels are laid out from synthesis with release 1.4's flow and three
+  changes that the new netlists needed: a hold pass in the quarter that
+  keeps 0.15 ns of setup, the quarter's clock tree bounded to 0.10 ns of
+  skew, and no TopMetal1 reserve at the top, where the hit wires of
+  ``u_quarter_3`` cross the strip SRAM. The spare groups are added to the
+  new routed layouts by the same scripts. The quarter's LEF pins and outline
+  equal release 1.4's.
+
+The cases of both faults fail on release 1.4's RTL and pass here (``make
+l1-cases-1.4``; ``make release-1.5-cases`` runs the two that the sign-off's
+bench leaves out). An independent review of the mend gave design review
+rows M3 to M6.
+
+Unchanged: ports, pins, pin order, outlines, budgets, constraints, the stub
+latency of 18 cycles, the L1 trigger rate and every behaviour of
+``doc/interface.rst`` outside the rows named above.
+
+2 Figures at release
+====================
+
+The following table gives the main figures of release 1.5 against release
+1.4's, with the run that gave each.
+
+======================================  ==============================  ================================  ==============
+Figure                                  Release 1.4                     Release 1.5                       Runs
+======================================  ==============================  ================================  ==============
+Quarter whole sign-off                  SIGNOFF PASS, 31 checks         SIGNOFF PASS, 31 checks           128, 150
+Top whole sign-off                      SIGNOFF PASS, 31 checks         SIGNOFF PASS, 31 checks           132, 151
+Quarter setup / hold slack              +0.0589 / +0.0135 ns            +0.0653 / +0.0221 ns              128, 150
+Top setup / hold slack                  0.000 (latches) / +0.0527 ns    0.000 (latches) / +0.0679 ns      132, 151
+Flat timing, 4 placements               passes                          passes                            133, 152
+Smallest margin to the budget           +0.051 ns                       +0.032 ns                         133, 152
+Quarter / top static IR drop            0.227% / 0.307%                 0.243% / 0.311%                   128, 132; 150,
+                                                                                                          151
+Quarter / top power (workload)          17.177 / 85.116 mW              17.352 / 86.357 mW                128, 132; 150,
+                                                                                                          151
+Spare cells and ties, quarter / top     384 / 608 (24 and 38 groups)    400 / 496 (25 and 31 groups)      128, 132; 150,
+                                                                                                          151
+Farthest register from a group,         141.1 / 140.8 um                139.8 / 145.2 um (limit 150)      133, 152
+quarter / top
+Utilization (sign-off), quarter / top   55.7% / 46.4%                   55.2% / 46.5%                     128, 132; 150,
+                                                                                                          151
+Coverage, lines / branches, quarter     99.2% / 98.5%                   99.2% / 98.5%                     128, 150
+Coverage, lines / branches, top         99.6% / 99.6%                   99.6% / 99.6%                     132, 151
+Mutants caught, quarter / top           28 of 30 / 28 of 30; control    29 of 30 / 28 of 30; control      128, 132; 150,
+                                        20 of 20 / 18 of 20             20 of 20 / 18 of 20               151
+Clock spread of the placements,         0.127 ns                        0.177 ns (limit 0.150, missed)    133, 152
+``clk``, slow corner
+Stub latency, L1 trigger rate           18 cycles, 750 kHz              18 cycles, 750 kHz                132, 151
+======================================  ==============================  ================================  ==============
+
+Where a figure moved: both levels are new layouts of nearly the same
+netlists, so every slack, drop and power figure comes from another
+placement and routing. The quarter's hold at sign-off rose by 9 ps with its
+hold pass. The spare plan on the new layouts takes 25 groups in the quarter
+and 31 at the top. The top's clock tree brings ``u_quarter_1``'s ``clk``
+pin 0.16 ns before the other quarters' at the slow corner, and the clock
+report's spread of the four placements misses its own limit of 0.150 ns by
+0.027 ns; flat timing and the budget gate pass with it. Delay cells in
+front of that pin left the strip SRAM's read paths 0.31 to 0.35 ns short at
+the global route and were not kept (``runs/013_release_1_5.rst``, section
+3).
+
+The design, flow and constraints of release 1.5 are those of commit
+``acc48be``, and the figures come from its layouts (run 143, rebuilt byte
+for byte in runs 148 and 155). The commits after it hold the sign-off
+figures and the budget record that runs 150 to 152 wrote, and documents.
+From a clean checkout of ``36f84d6`` with an empty ``build/``, ``make
+signoff`` rebuilt both layouts byte for byte, both whole sign-offs passed
+and every other step passed but the clock report, in 38 minutes (run 156).
+The stricter antenna deck marks nothing in its 31 rules on either spare GDS
+file (run 158). The package of ``make handoff`` holds the files of release
+1.4's list, from the new layouts.
+
+3 Still open
+============
+
+- The clock report's spread of the four placements on ``clk`` at the slow
+  corner, 0.177 ns against its own limit of 0.150 ns, so ``make signoff``
+  ends with that one step failed.
+- Design review E2: the fix was mapped onto release 1.3's spare cells
+  (integration notes, section 13.4); the layouts are new, so the mapping is
+  made again before the fix. Gate-level simulation with delays was not run.
+- Design review E8, as in release 1.2, and S12: the top's ``u_core_reset``
+  first stage is still a scan flip-flop, at position 378 of chain 6 in the
+  scan check's member list, ahead of the second stage at 380 (run 152).
+- Design review M6: no run combines a quarter reset offset with a reserve
+  register, and the pulse trains of the cases take two fixed shapes.
+- Five mutants survive the sign-off's testbench: survivor 8 of the quarter
+  (a clock inverted at a clock gate, which differs only in results that
+  specification section 6.5 leaves free), and survivors 3, 91 and 95 of the
+  top, equivalent at the ports as in release 1.1, and 23, the hit capture
+  without its reset, which release 1.5 makes equivalent at the ports at
+  every quarter reset offset.
+- With a reserve register the expectations around core resets and
+  out-of-step pulses hold in the cases that ``tests/reserve_run.sh`` plays,
+  not in the others (``tests/cases/README.rst``).
+- Not run: the kit's extra rule decks on the top (``make spare-min-area``
+  checks their minimum-area rules), density checks at both levels, and the
+  inside of the SRAMs.
+
+===================================
 Stub correlator: release 1.4
 ===================================
 

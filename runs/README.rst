@@ -164,6 +164,28 @@ Run    Level       S       Stage      WNS ns  TNS ns  Hold    Overflow  DRC  Cel
 136    both        6       antenna    -       -       -       -         0    -          -      strict antenna deck, 0 markers
 137    both        6       release    +0.059  0       +0.013  -         0    -          -      clean d9ede55, make signoff 40 min
 138    both        6       ci         -       -       -       -         -    -          -      clean clone d9ede55, .ci/run 7.3 min
+139    quarter     6       final      +0.061  0       -0.001  0 (grt)   0    29,132     0.546  new netlist; broadcast capture hold
+139    correlator  6       glob. rt.  -0.000  0       +0.100  5         -    23,347     0.464  hit wires over the SRAM on TopMetal1
+140    correlator  6       glob. rt.  -0.000  0       +0.100  5         -    23,347     0.464  TopMetal1 reserve 0.05: no change
+141    quarter     6       glob. rt.  +0.086  0       +0.017  2         -    29,150     0.546  hold pass to +0.1 ns: pin cluster over
+142    both        6       -          -       -       -       -         -    -          -      not counted: reserve constant in synthesis
+143    quarter     6       eco        +0.066  0       +0.055  0 (grt)   0    29,496     0.548  hold pass to +0.06 ns, tree bound 0.10
+143    correlator  6       eco        -0.000  0       +0.030  0 (grt)   0    23,575     0.464  no TopMetal1 reserve
+144    correlator  6       eco        -0.069  -       +0.086  0 (grt)   0    23,321     0.465  quarter tree unbounded (175 ps)
+145    quarter     6       sign-off   -       -       -       -         -    -          -      FAIL design (13 bench runs), rebuilt
+146    quarter     6       sign-off   -       -       -       -         -    -          -      stopped for review finding M3
+147    quarter     6       glob. rt.  -0.118  -0.276  -       1         -    -          -      sample judged from the pin register
+148    both        6       eco        +0.066  0       +0.055  0 (grt)   0    29,496     0.548  run 143 again: DEFs byte for byte
+149    quarter     6       sign-off   +0.065  0       +0.022  -         0    29,896     0.552  FAIL goals: 400 spares against 384
+150    quarter     6       sign-off   +0.065  0       +0.022  -         0    29,896     0.552  SIGNOFF PASS (31 checks)
+151    correlator  6       sign-off   0.000   0       +0.068  -         0    24,071     0.465  SIGNOFF PASS (31 checks), levels
+152    flat        6       flat       -0.000  0       +0.065  -         -    -          -      flat and budget pass, margin +0.032
+153    correlator  6       glob. rt.  -0.346  -       -       0         -    -          -      clk balanced: strip SRAM read short
+154    correlator  6       glob. rt.  -0.306  -       -       0         -    -          -      clk pins within 0.10 ns: the same
+155    both        6       eco        -0.000  0       +0.030  0 (grt)   0    -          -      run 143 again: DEFs byte for byte
+156    both        6       release    +0.065  0       +0.022  -         0    -          -      clean 36f84d6, make signoff 38 min
+157    both        6       ci         -       -       -       -         -    -          -      clean clone 36f84d6, .ci/run 7.3 min
+158    both        6       antenna    -       -       -       -         0    -          -      strict antenna deck, 0 markers
 =====  ==========  ======  =========  ======  ======  ======  ========  ===  =========  =====  ========================================
 
 Cells of a placed run count every instance but fill and taps. Run 002 had
@@ -171,7 +193,7 @@ Cells of a placed run count every instance but fill and taps. Run 002 had
 ``007_first_pass.rst``, runs 042 to 068 in ``008_closure.rst``, runs 069 to
 086 in ``009_release_1_1.rst``, runs 087 to 099 in ``010_release_1_2.rst``,
 runs 100 to 119 in ``011_release_1_3.rst``, runs 120 to 138 in
-``012_release_1_4.rst``. From run 071 on, the top's flow rows time
+``012_release_1_4.rst``, runs 139 to 158 in ``013_release_1_5.rst``. From run 071 on, the top's flow rows time
 the quarters with their views held to the port budgets
 (``009_release_1_1.rst``), so their WNS is the slack against the budget. The
 WNS of an ``eco`` row is the ECO's own timing at the sign-off's slow-corner
