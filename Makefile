@@ -38,7 +38,7 @@ QUARTER_FLOW    = flow/quarter/config.mk $(filter-out flow/quarter/abstract.tcl 
 CORRELATOR_LATE_TCL = flow/correlator/global_route.tcl flow/correlator/pre_global_route.tcl flow/correlator/boundary_diodes.tcl \
                       flow/correlator/post_global_route.tcl \
                       flow/correlator/parasitics.tcl flow/correlator/net_names.tcl
-CORRELATOR_FLOW = flow/correlator/config.mk $(filter-out $(CORRELATOR_LATE_TCL) flow/correlator/eco.tcl,$(wildcard flow/correlator/*.tcl)) \
+CORRELATOR_FLOW = flow/correlator/config.mk $(filter-out $(CORRELATOR_LATE_TCL) flow/correlator/eco.tcl flow/correlator/clock_plan.tcl,$(wildcard flow/correlator/*.tcl)) \
                   constraints/correlator_func.sdc \
                   constraints/correlator_flow.sdc
 # Scripts that only read finished layouts restart no stage
@@ -473,20 +473,24 @@ gds-correlator: $(C)/final.gds
 
 # ----------------------------------------------------------------------
 # Capacitance and setup ECO on the routed top, timed as sign-off times the
-# slow corner
+# slow corner, with the delay cells that even out clk at the quarter pins
 # ----------------------------------------------------------------------
 CE = $(C)/results/ihp-sg13g2/correlator/eco
 
-$(C)/stamps/eco: $(C)/final.gds flow/correlator/eco.tcl flow/scan_end.tcl flow/quarter/eco.mk $(CORRELATOR_ROUTE) constraints/correlator_flow.sdc \
+$(C)/stamps/eco: $(C)/final.gds flow/correlator/eco.tcl flow/correlator/clock_plan.tcl flow/scan_end.tcl flow/quarter/eco.mk $(CORRELATOR_ROUTE) constraints/correlator_flow.sdc \
                   constraints/correlator_eco.sdc FORCE
 	$(stamp)
 
 # The final report and GDS run as the stock flow's steps on an own variant
 $(C)/eco.def: $(C)/stamps/eco
 	rm -rf $(CE) && mkdir -p $(CE)
+	$(call layout_script,flow/correlator/clock_plan.tcl,$(C)/reports/clock_plan.log,ODB=$(CR)/6_final.odb \
+	  SDC=constraints/correlator_flow.sdc RC_SCRIPT=flow/correlator/parasitics.tcl CUT_OHMS="$(ECO_CUT_OHMS)" \
+	  BLOCK_SLOW_LIBS=$(QB)/quarter_slow.lib BLOCK_FAST_LIBS=$(QB)/quarter_fast.lib PLAN=$(CE)/clock_plan.txt)
+	@grep "^CLOCK PLAN" $(C)/reports/clock_plan.log
 	$(call layout_script,flow/correlator/eco.tcl,$(C)/reports/eco.log,ODB=$(CR)/6_final.odb SDC=constraints/correlator_flow.sdc \
 	  ECO_DIR=$(CE) ECO_REPORT=$(C)/reports/eco.txt ECO_CAP_SCALE=$(ECO_CAP_SCALE) RC_SCRIPT=flow/correlator/parasitics.tcl \
-	  BLOCK_SLOW_LIBS=$(QB)/quarter_slow.lib)
+	  BLOCK_SLOW_LIBS=$(QB)/quarter_slow.lib CLOCK_PLAN=$(CE)/clock_plan.txt)
 	@grep "^ECO" $(C)/reports/eco.log
 	cp $(CR)/6_final.sdc $(CE)/6_1_fill.sdc
 	cp $(CR)/6_final.sdc $(CE)/6_final.sdc

@@ -121,7 +121,22 @@ proc eco_ends {target port_target} {
     }
     return $ends
 }
-if {[llength $before] == 0 && [llength $slow_pins] == 0 && [llength [eco_ends $target_ns $port_target_ns]] == 0} {
+# Delay cells in front of quarter clk pins, chosen by flow/correlator/clock_plan.tcl:
+# one line a cell, the quarter pin and the cell, nearest the driver first
+set clock_plan {}
+set stream [open $::env(CLOCK_PLAN) r]
+while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    if {![regexp {^(\S+/clk) (sg13g2_buf_[0-9]+)$} $line -> pin cell]} {
+        error "ECO: unparsed line of $::env(CLOCK_PLAN): $line"
+    }
+    lappend clock_plan [list $pin $cell]
+}
+close $stream
+note "clock plan: [llength $clock_plan] delay cells"
+
+set violated [expr {[llength $before] > 0 || [llength $slow_pins] > 0 || [llength [eco_ends $target_ns $port_target_ns]] > 0}]
+if {!$violated && [llength $clock_plan] == 0} {
     write_db $result_dir/6_1_fill.odb
     close $report
     exit 0
@@ -296,7 +311,7 @@ dict for {name cell} $chosen_cells {
     replace_cell $inst [get_lib_cells */$original]
 }
 
-if {[dict size $chosen_cells] == 0} {
+if {$violated && [dict size $chosen_cells] == 0} {
     note "no driver could be resized"
     close $report
     exit 1
@@ -333,6 +348,42 @@ set chosen_plain [dict create]
 dict for {name cell} $chosen_cells {
     dict set chosen_plain [string map {\\ {}} $name] $cell
 }
+
+# The planned delay cells go in series at each quarter pin, the last nearest
+# the pin, and may move like the resized cells
+proc clock_insert {block pin_name master name} {
+    set iterm [$block findITerm $pin_name]
+    set net [$iterm getNet]
+    set box [$iterm getBBox]
+    set inst [odb::dbInst_create $block $master $name]
+    set inner [odb::dbNet_create $block ${name}_net]
+    $inner setSigType CLOCK
+    $iterm disconnect
+    foreach cell_pin [$inst getITerms] {
+        set mterm [$cell_pin getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        if {[$mterm getIoType] eq "INPUT"} {
+            $cell_pin connect $net
+        } else {
+            $cell_pin connect $inner
+        }
+    }
+    $iterm connect $inner
+    $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+set clock_cells {}
+foreach entry $clock_plan {
+    lassign $entry pin cell
+    set name clock_eco_[llength $clock_cells]
+    set inst [clock_insert $block $pin [[ord::get_db] findMaster $cell] $name]
+    set_dont_touch [get_cells $name]
+    lappend clock_cells $name
+    dict set chosen_plain $name $cell
+    note "  $name $cell in front of $pin"
+}
+
 set locked {}
 foreach inst [$block getInsts] {
     if {[dict exists $chosen_plain [string map {\\ {}} [$inst getName]]]} continue
@@ -385,6 +436,22 @@ check_placement -verbose
 # Result at the slow corner, then the database for the final report
 # ----------------------------------------------------------------------
 time_slow_corner after
+set quarter_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "quarter"} {
+        lappend quarter_pins [$inst getName]/clk
+    }
+}
+set clock_times {}
+foreach pin [lsort $quarter_pins] {
+    lappend clock_times [format %.3f [get_property [get_pins $pin] arrival_max_rise]]
+}
+set dbu [$block getDefUnits]
+foreach name $clock_cells {
+    set box [[$block findInst $name] getBBox]
+    note [format "  %s at (%.2f, %.2f) um" $name [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+}
+note "quarter clk pins, late arrival at slow: [join $clock_times { }]"
 set after [capacitance_violators]
 note [format "after: %d pins over their capacitance limit, %d over their slew limit, setup WNS %.3f ns" \
     [llength $after] [llength [slew_violators]] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
