@@ -1,19 +1,19 @@
 name,figure,value
 correlator,bench_l1_rate_khz,750
 correlator,bench_stub_latency_cycles,18
-correlator,cell_area_um2,434424
+correlator,cell_area_um2,434447
 correlator,core_area_um2,1.32451e+07
 correlator,die_area_um2,1.32451e+07
 correlator,excepted_endpoints,7842
 correlator,exceptions,16
-correlator,hold_slack_ns,0.067919
+correlator,hold_slack_ns,0.067903
 correlator,max_delays_ns,8.333
 correlator,period_ns,8.333
-correlator,power_mw,86.3572
+correlator,power_mw,86.3675
 correlator,setup_slack_ns,0
 correlator,synth_cells,11427
 correlator,timed_endpoints,28598
-correlator,wire_length_um,5.54554e+06
+correlator,wire_length_um,5.54558e+06
 correlator_reply_window,bench_l1_rate_khz,750
 correlator_reply_window,bench_stub_latency_cycles,18
 correlator_reply_window,cell_area_um2,427480
