@@ -24,11 +24,11 @@ and the spare groups are added to the new routed layouts by the same
 scripts (sections 12 and 13). Releases 1.2 and 1.3 were ECOs on the layouts
 of release 1.1. Nothing that this document gives at the ports, pins,
 outlines or budgets changes. Both levels of release 1.5 were laid out in
-run 143, which also added their spare groups, and runs 148 and 155 rebuilt
-their DEF files byte for byte. Both are built on the rebudgeted
-constraints. Runs 150 and 151 are the whole sign-off of each level on them,
-and run 152 times them flat, writes the budget record and reports the clock
-arrival, in the same ``make signoff`` call. The port budgets are those
+run 143, which also added their spare groups. Release 1.5.1 keeps the
+quarter of run 143 and adds one clock delay cell in the top's ECO (run
+160, section 5.2). Both levels are built on the rebudgeted constraints.
+Run 161 is one ``make signoff`` call on release 1.5.1: the whole sign-off
+of each level, flat timing, the budget record and the clock report. The port budgets are those
 of the one rebudget, made in run 043 on the earlier layouts of runs 024 and
 034, and the top's flow holds them since release 1.1 (section 6.4).
 
@@ -88,7 +88,7 @@ and its written-out constraints (``handoff/quarter.sdc``) into the
 repository without the generator's banner line. The files there are those
 of release 1.5, written from the quarter of run 143 with its spare groups.
 The quarter's sign-off configuration lists them for its ``rebuilt`` check,
-which holds each one to the view just built, and run 150 found each equal.
+which holds each one to the view just built, and run 161 found each equal.
 
 3 Placement
 ===========
@@ -237,9 +237,9 @@ tree from its pin. The two clocks are asynchronous to each other.
 ----------------------------
 
 The following table gives the mean clock arrival at the registers, in ns,
-from the clock report of run 152 (``make spare-clock-report``) on the
-layouts of run 143. The quarter row is the quarter alone, counted from its
-own clock pin. The other rows count from the top's clock port.
+from the clock report of run 161 (``make spare-clock-report``) on the
+layouts of release 1.5.1. The quarter row is the quarter alone, counted
+from its own clock pin. The other rows count from the top's clock port.
 
 ================  =========  =========  ==============  ==============
 Scope             clk slow   clk fast   ring_clk slow   ring_clk fast
@@ -247,30 +247,31 @@ Scope             clk slow   clk fast   ring_clk slow   ring_clk fast
 quarter alone     1.358      0.557      0.725           0.279
 top registers     3.602      1.673      2.545           1.123
 ``u_quarter_0``   3.527      1.590      2.589           1.236
-``u_quarter_1``   3.363      1.586      2.623           1.220
+``u_quarter_1``   3.486      1.633      2.623           1.220
 ``u_quarter_2``   3.541      1.666      2.623           1.172
 ``u_quarter_3``   3.523      1.655      2.662           1.177
 ================  =========  =========  ==============  ==============
 
-The top's trunk to a quarter pin is therefore 2.0 to 2.2 ns on ``clk`` and
-about 1.9 ns on ``ring_clk`` at the slow corner, and 1.0 to 1.1 ns and about
-0.9 ns at the fast one. The spread of the four placements' means is 0.177 ns
-(slow) and 0.080 ns (fast) on ``clk``, and 0.073 ns (slow) and 0.064 ns
-(fast) on ``ring_clk``. The report's own limit is 0.150 ns, so the ``clk``
-spread at the slow corner misses it and the report fails on that item alone
-(section 11). ``u_quarter_1`` sees ``clk`` 0.16 to 0.18 ns before the other
-three placements, whose means lie within 0.018 ns of each other. The top's
-trunk reaches the ``clk`` pin of ``u_quarter_1`` at 2.008 ns at the slow
-corner, against 2.143 to 2.165 ns at the other three (run 143, the report of
-the top's ECO). The ``ring_clk`` spread was 0.161 ns at the slow corner on
-the top of run 034, until delay cells were put in front of the early quarter
-pins after the tree (``flow/correlator/clock_balance.tcl``). In run 143 that
-step puts an ``sg13g2_buf_16`` in front of the ``ring_clk`` pins of
-``u_quarter_1``, ``u_quarter_2`` and ``u_quarter_3``. It balances
-``ring_clk`` alone, and the same cells in front of the early ``clk`` pin
-were not kept (runs 153 and 154, section 11). The broadcast launch
-registers' clock entries sit higher up the tree since release 1.1 (section
-6.4).
+The top's trunk to a quarter pin is therefore about 2.1 to 2.2 ns on
+``clk`` and about 1.9 ns on ``ring_clk`` at the slow corner, and about 1.0
+to 1.1 ns and 0.9 ns at the fast one. The spread of the four placements'
+means is 0.054 ns (slow) and 0.076 ns (fast) on ``clk``, and 0.073 ns
+(slow) and 0.064 ns (fast) on ``ring_clk``, against the report's own limit
+of 0.150 ns.
+
+The tree builder bounds the skew over all sinks of a clock together, the
+top's registers and the quarter pins alike, so two steps of the top's flow
+hold the quarter pins to one another. After the tree,
+``flow/correlator/clock_balance.tcl`` puts delay cells in front of the early
+``ring_clk`` pins: in release 1.5.1 an ``sg13g2_buf_16`` in front of those
+of ``u_quarter_1``, ``u_quarter_2`` and ``u_quarter_3``. On the routed top,
+``flow/correlator/clock_plan.tcl`` chooses delay cells for the early
+``clk`` pins from the extracted arrivals at both corners, and the top's ECO
+inserts them and routes their nets: in release 1.5.1 one ``sg13g2_buf_8``
+in front of ``u_quarter_1``'s ``clk`` pin, at (4,502.88, 635.04) um,
+between the pin and the leaf buffer that drives it alone (run 160). The
+broadcast launch registers' clock entries sit higher up the tree since
+release 1.1 (section 6.4).
 
 Since release 1.5 the quarter's tree is built to a skew of 0.10 ns. As
 built in run 143 it has 104 ps of skew over 1.277 to 1.381 ns of latency
@@ -279,7 +280,7 @@ the bound (run 144, ``runs/013_release_1_5.rst``). The figures below are
 those of the routed and extracted layout.
 
 The next table gives the skew over the port registers, in ns, from the
-clock report of run 152, against 0.5 ns on ``clk`` and 3 ns on
+clock report of run 161, against 0.5 ns on ``clk`` and 3 ns on
 ``ring_clk``.
 
 ================  =========  =========  ==============  ==============
@@ -289,9 +290,9 @@ quarter           0.176      0.089      0.011           0.004
 top               0.105      0.039      0.037           0.010
 ================  =========  =========  ==============  ==============
 
-The quarter's own sign-off (run 150) reports a clock latency of 1.342 ns,
+The quarter's own sign-off (run 161) reports a clock latency of 1.342 ns,
 a skew of 0.199 ns and a port-register skew of 0.121 ns on ``clk`` and
-0.006 ns on ``ring_clk`` at the slow corner. The top's sign-off (run 151)
+0.006 ns on ``ring_clk`` at the slow corner. The top's sign-off (run 161)
 reports a clock latency of 3.430 ns and a port-register skew of 0.060 ns on
 ``clk`` and 0.026 ns on ``ring_clk`` at the slow corner. Its skew of
 1.664 ns is set by the spare flip-flop ``spare_g11_ff_1``, a sink of a
@@ -303,7 +304,7 @@ its early clock times no path (section 13.2).
 
 The quarter's slow timing view gives a minimum period of 8.311 ns at its
 ``clk`` pin (run 143). The top's sign-off checks it against the 8.333 ns
-period with 0.022 ns to spare (run 151).
+period with 0.022 ns to spare (run 161).
 
 5.3 Reference of the port budgets
 ---------------------------------
@@ -400,7 +401,7 @@ largest difference on the 20 setup correlation endpoints is 161 ps, at
 ``u_broadcast.corrected_strip[35]`` with flat timing giving the smaller
 setup slack, and the other endpoints differ by 23 ps at most. The top's
 trunk to the quarter pins is 2.0 to 2.2 ns at the slow corner (section 5.2),
-whose 5% is about 0.11 ns (run 152). The bands were kept as they are, since
+whose 5% is about 0.11 ns (run 161). The bands were kept as they are, since
 the budgets come from the one rebudget of section 6.1. Flat timing, which
 carries the derates and its own extraction, is the check that the top keeps
 within them (section 6.3).
@@ -427,8 +428,8 @@ Since release 1.1 ``make flat-timing`` fails where a share lies outside the
 budget: setup at slow against the maximum, hold at fast and at slow against
 the minimum. It failed so on release 1.0's layouts (run 069).
 
-The record in the repository is that of run 152, made on the layouts of
-run 143 with their spare groups. Flat timing passes in every placement, in both modes, for
+The record in the repository is that of run 161, made on the layouts of
+release 1.5.1 with their spare groups. Flat timing passes in every placement, in both modes, for
 setup at the slow corner and for hold at the fast and slow corners, and the
 top's share lies within the quarter's budget in every group and placement.
 The following table gives the worst slack by kind of endpoint and
@@ -439,10 +440,10 @@ finds no endpoint of that kind within 2 ns.
 =================  ============  ==========  =========  =========
 Level              Endpoint      Setup slow  Hold fast  Hold slow
 =================  ============  ==========  =========  =========
-top                flip-flop     +0.082      +0.087     +0.309
+top                flip-flop     +0.106      +0.095     +0.309
 top                lockup latch  +0.000      +0.629     +1.664
 top                memory        -           +0.070     +0.207
-top                output port   +0.627      +0.193     +0.623
+top                output port   +0.544      +0.193     +0.591
 each quarter       flip-flop     +0.053      +0.080     +0.288
 each quarter       memory        -           +0.065     +0.334
 =================  ============  ==========  =========  =========
@@ -454,27 +455,27 @@ hold +0.065 ns.
 
 The next table gives, for each functional port group, the largest setup
 share and the smallest hold share of the top, and the worst flat slack
-through the group's pins, in ns, with the placement of each (run 152).
+through the group's pins, in ns, with the placement of each (run 161).
 
 ========================================  ===========  =============  =============  ============  ============
 Ports                                     Budget       Largest setup  Smallest hold  Flat setup    Flat hold
                                           max / min    share          share          slack, slow   slack, fast
 ========================================  ===========  =============  =============  ============  ============
-``hit``                                   5.75/-0.15   5.295 (q1)     -0.030 (q2)    +1.151 (q1)   +0.196 (q2)
-``hit_west``, ``hit_east``                5.70/-0.05   5.289 (q1)     -0.018 (q2)    +1.501 (q0)   +0.130 (q2)
+``hit``                                   5.75/-0.15   5.209 (q0)     -0.021 (q2)    +1.243 (q1)   +0.205 (q2)
+``hit_west``, ``hit_east``                5.70/-0.05   5.309 (q0)     -0.009 (q2)    +1.476 (q0)   +0.138 (q2)
 ``strip``                                 7.15/0.00    6.704 (q0)     0.105 (q3)     +0.561 (q0)   +0.240 (q3)
 ``crossing_phase``                        6.15/0.05    4.893 (q0)     0.203 (q3)     +2.362 (q0)   +0.397 (q3)
-``l1_write_address``                      6.15/0.00    5.435 (q0)     0.132 (q3)     +1.699 (q0)   +0.375 (q3)
-``l1_read``, ``l1_read_address``          6.85/0.00    5.377 (q0)     0.154 (q3)     +1.898 (q0)   +0.320 (q3)
+``l1_write_address``                      6.15/0.00    5.444 (q0)     0.132 (q3)     +1.690 (q0)   +0.375 (q3)
+``l1_read``, ``l1_read_address``          6.85/0.00    5.377 (q0)     0.154 (q3)     +1.899 (q0)   +0.320 (q3)
 ``quarter_index``                         5.50/0.00    no path        no path        no path       no path
 ``stub`` (out)                            6.00/0.05    4.765 (q0)     0.411 (q2)     +1.297 (q0)   +0.650 (q2)
 ``l1_data``, ``l1_valid`` (out)           6.70/0.00    5.812 (q0)     0.337 (q2)     +1.276 (q0)   +0.443 (q3)
 ``ring_in``                               4.95/0.30    4.278 (q1)     0.852 (q1)     +91.651 (q1)  +1.146 (q2)
 ``ring_out`` (out)                        10.65/0.80   8.329 (q0)     0.991 (q3)     +90.581 (q0)  +1.146 (q3)
-``scan_in[7:0]``                          6.25/0.05    5.217 (q1)     0.227 (q3)     +1.448 (q3)   +0.317 (q3)
+``scan_in[7:0]``                          6.25/0.05    5.094 (q1)     0.236 (q3)     +1.422 (q3)   +0.326 (q3)
 ``scan_out[7:0]`` (out)                   5.50/0.00    latch          0.353 (q2)     +0.000 (q0)   +0.677 (q2)
 ``scan_in[8]``                            51.40/0.30   50.765 (q1)    0.578 (q3)     +48.122 (q1)  +0.722 (q3)
-``scan_out[8]`` (out)                     30.00/0.00   latch          0.435 (q1)     +44.368 (q0)  +0.629 (q1)
+``scan_out[8]`` (out)                     30.00/0.00   latch          0.435 (q1)     +44.369 (q0)  +0.629 (q1)
 ========================================  ===========  =============  =============  ============  ============
 
 The ring outputs of ``u_quarter_0`` feed the top's ``ring_out`` registers
@@ -483,10 +484,10 @@ hop. Their setup share was 10.842 ns on release 1.4's top of run 126,
 0.192 ns over the maximum, although the path had 88 ns of flat slack at the
 100 ns ``ring_clk`` period. The top's ECO has bounded that data path at
 10.40 ns since then (section 6.4). On the layouts of release 1.5 the share
-is 8.329 ns, with +90.581 ns of flat slack (run 152). Of the shares, the
-smallest margin is +0.032 ns, the hold share of ``hit_west`` and
-``hit_east`` at ``u_quarter_2``, and the smallest setup margin +0.411 ns,
-``hit_west`` and ``hit_east`` at ``u_quarter_1``. Section 9 of the record
+is 8.329 ns, with +90.581 ns of flat slack (run 161). Of the shares, the
+smallest margin is +0.041 ns, the hold share of ``hit_west`` and
+``hit_east`` at ``u_quarter_2``, and the smallest setup margin +0.391 ns,
+``hit_west`` and ``hit_east`` at ``u_quarter_0``. Section 9 of the record
 gives every share with its margin, in both modes.
 
 6.4 The top's flow and the budgets
@@ -566,7 +567,7 @@ release 1.1 the top's ECO holds that bound too. On the top of run 143 the
 share is at most 2.743 ns for ``rst_n`` and 2.898 ns for ``ring_rst_n``,
 both at ``u_quarter_0``, within the 3.633 and 3.533 ns that the quarter's
 bounds leave, and flat timing of the shift mode leaves +1.199 ns on the
-recovery from ``rst_n`` (run 152).
+recovery from ``rst_n`` (run 161).
 
 After a core reset ends, the first crossing starts at the top's second
 edge, since the top's phase register resets to 1 and its launch register
@@ -621,7 +622,7 @@ takes at each edge the bit of the edge before wherever the clock trees
 differ. On the layout netlists of run 143 a quarter chain holds 420 or
 421 flip-flops on ``clk`` and 36 on ``ring_clk``, and a top chain 2,153 to
 2,158 on ``clk`` and 188 on ``ring_clk``, quarters included, with four
-lockup latches (``make spare-scan-shift``, run 152). The spare flip-flops are on
+lockup latches (``make spare-scan-shift``, run 161). The spare flip-flops are on
 no chain. Where the stitching ends a chain on a flip-flop without reset,
 the top's ECO swaps it with the nearest flip-flop before it that has a reset
 (``flow/scan_end.tcl``), so that no scan output is unknown after a reset.
@@ -647,12 +648,12 @@ half the period (21.838 ns at most in run 043), against 12.183 ns at
 
 The top's own shift constraints give its scan ports 10 ns. In shift mode
 the quarter's sign-off reports +0.499 ns at the slow corner, on a recovery
-path from ``rst_n``, and +0.022 ns of hold at the fast one (run 150). The
+path from ``rst_n``, and +0.022 ns of hold at the fast one (run 161). The
 top's sign-off reports +2.344 ns at slow, also on a recovery path from
-``rst_n``, and +0.068 ns of hold at fast (run 151). The scan shift
+``rst_n``, and +0.068 ns of hold at fast (run 161). The scan shift
 simulation passes all nine chains of both levels on the layout netlists of
-run 143, and fails on chain 3 alone of a quarter copy with that chain cut
-(``make spare-scan-shift-fault``, run 152).
+release 1.5.1, and fails on chain 3 alone of a quarter copy with that chain
+cut (``make spare-scan-shift-fault``, run 161).
 
 9 Power
 =======
@@ -734,14 +735,14 @@ Clock and supply nets get none. The top of run 143 holds 3,165 such diodes
 and 135 that the router's antenna repair added, 3,300 ``sg13g2_antennanp``
 in all. The quarter's abstract of run 143 carries the antenna gate area of
 its 662 input pins and the diffusion area of its 146 outputs. The top's
-whole sign-off (run 151) passed its antenna check.
+whole sign-off (run 161) passed its antenna check.
 
 The kit's antenna deck made stricter, so that a diode counts for a layer
 only where that layer or one below joins it to the gate (``make
 antenna-strict``), found no marker in any of its 31 rules on the merged GDS
 of runs 034 and 060, nor on those of release 1.3 (run 117), nor on the
 spare GDS files of both levels of release 1.4 (run 136), nor on those of
-release 1.5 (run 158).
+release 1.5 (run 158), nor on the top's of release 1.5.1 (run 163).
 
 The diodes at the quarter inputs do not stand where this step puts them.
 In run 143 no diode lies below y = 510.30 um, the first row above the 40 um
@@ -755,53 +756,44 @@ antenna check passes with the diodes where they are.
 11 Open items
 =============
 
-After the one rebudget the quarter of release 1.5 signs off (run 150,
+After the one rebudget the quarter of release 1.5.1 signs off (run 161,
 SIGNOFF PASS with 31 checks), and so does the top with the quarter's views
-(run 151, SIGNOFF PASS with 31 checks, its ``levels`` check on the quarter
-of run 150). Flat timing passes in all four placements in both modes, and
+(run 161, SIGNOFF PASS with 31 checks, its ``levels`` check on the quarter
+of the same run). Flat timing passes in all four placements in both modes,
 the top's share lies within the quarter's budget everywhere, with a
-smallest margin of +0.032 ns (run 152). The following are open, or were not
-run:
+smallest margin of +0.041 ns, and every other step of ``make signoff``
+passes (run 161). The following are open, or were not run:
 
 - Design review finding E2, a core reset asserted within the setup and hold
   window of the ``clk`` edge that loads a reply, is open. Its fix was mapped
   onto the spare cells of release 1.3's layouts (section 13.4), and that
-  mapping must be made again on the layouts of release 1.5 before the fix is
-  made. Finding E8, a write that stands under status 0x02, is the outcome
+  mapping must be made again on the layouts of release 1.5.1 before the fix
+  is made. Finding E8, a write that stands under status 0x02, is the outcome
   that interface section 5.1 gives.
-- Design review finding S12 still holds on the top of run 143. The first
-  stage of ``u_core_reset`` is a scan flip-flop on chain 6, at position 378
-  of the scan check's member list, ahead of the second stage at position
-  380 (``make spare-scan-shift``, run 152). Specification section 7 keeps a
-  synchronizer's first stage off the chains.
+- Design review finding S12 still holds on the top of release 1.5.1. The
+  first stage of ``u_core_reset`` is a scan flip-flop on chain 6, at
+  position 378 of the scan check's member list, ahead of the second stage
+  at position 380 (``make spare-scan-shift``, run 161). Specification
+  section 7 keeps a synchronizer's first stage off the chains.
 - Design review finding M6 is open. No run combines a quarter reset offset
   with a reserve register, and the pulse trains of the cases take two fixed
   shapes.
-- The clock report of run 152 fails on one item. At the slow corner the
-  four placements' mean arrival on ``clk`` spreads over 0.177 ns, against
-  the report's own limit of 0.150 ns, since ``u_quarter_1`` sees the clock
-  0.16 to 0.18 ns before the other three (section 5.2). The spread is
-  0.080 ns at the fast corner, and 0.073 ns and 0.064 ns on ``ring_clk``,
-  and every other item of the report passes. Delay cells in front of the
-  early quarter pins, as the top's flow puts in front of the ``ring_clk``
-  pins, left the strip SRAM's read paths 0.31 to 0.35 ns short at the
-  global route (runs 153 and 154), and were not kept. Flat timing, which
-  times the four placements with their real arrivals, and the budget gate
-  pass with the spread.
-- The top's sign-off leaves out the kit's extra rule decks (run 151).
+- The top's sign-off leaves out the kit's extra rule decks (run 161).
   ``make spare-min-area`` checks their rules M3.d and M4.d over the merged
-  GDS of run 143 with the quarter's own GDS in place, and passes (run 152).
-  The other extra rules have not been run on the top. The quarter's own
-  sign-off runs them all (run 150).
+  GDS of release 1.5.1 with the quarter's own GDS in place, and passes (run
+  161). The other extra rules have not been run on the top. The quarter's
+  own sign-off runs them all (run 161).
 - The antenna diodes at the quarter inputs stand 41 um or more from their
   pins (section 10). The strict antenna deck is not one of the steps of
-  ``make signoff``. Run by hand on both spare GDS files of release 1.5 (run
-  158), it marks nothing in any of its 31 rules.
+  ``make signoff``. Run by hand on the quarter's spare GDS file (run 158)
+  and on the top's of release 1.5.1 (run 163), it marks nothing in any of
+  its 31 rules.
 - The top's sign-off times each quarter through its timing views, not flat,
   does not see the clock crossings inside the quarters, and checks DRC and
-  LVS with the quarters and the SRAMs as black boxes. Run 152 is therefore
-  the only timing across both levels, and the quarter's own run 150 the only
-  crossing, DRC and LVS check inside it. The SRAMs are checked inside by
+  LVS with the quarters and the SRAMs as black boxes. The flat timing of
+  run 161 is therefore the only timing across both levels, and the
+  quarter's own sign-off in run 161 the only crossing, DRC and LVS check
+  inside it. The SRAMs are checked inside by
   neither run.
 - Neither sign-off run checked density. Both note that the router's checker
   skips some LEF58_ENCLOSURE rules of the LEF, that equivalence is proven
@@ -809,11 +801,11 @@ run:
   the shift mode were not searched and the reset crossings are listed with
   a reason and not verified, that the static drop assumes ideal supplies at
   the supply pins, and that power leaves out glitches.
-- Mutants survive the testbench at both levels. In run 150 one of 30
-  survives, survivor 8, a clock inverted at a clock gate, which differs only
-  in results that specification section 6.5 leaves free, and all 20 control
-  mutants are caught. In run 151 two of 30 and two of the 20 control mutants
-  survive (survivors 3, 23, 91 and 95). Survivors 3, 91 and 95 are
+- Mutants survive the testbench at both levels. In the quarter's sign-off
+  of run 161 one of 30 survives, survivor 8, a clock inverted at a clock
+  gate, which differs only in results that specification section 6.5 leaves
+  free, and all 20 control mutants are caught. In the top's two of 30 and
+  two of the 20 control mutants survive (survivors 3, 23, 91 and 95). Survivors 3, 91 and 95 are
   equivalent at the ports, as ``runs/007_first_pass.rst`` argues. Survivor
   23 is ``visible_hits`` in ``hit_capture`` without its reset. From release
   1.5 the merged flags load no sample taken before the top's first crossing
@@ -825,19 +817,21 @@ run:
 - Gate-level simulation with delays has not been run, so the timing window
   of finding E2 is not simulated.
 
-12 Release 1.5
-==============
+12 Releases 1.5 and 1.5.1
+==========================
 
 Release 1.5 lays both levels out again from the RTL, which mends two faults
 of release 1.4: hits sampled after a core reset at an edge that starts no
 crossing of the top's reached the stub lanes, and a frame behind a run of
 out-of-step ``crossing_sync`` pulses could load its strip word before the
 word was stored. The spare groups are added to the new routed layouts by
-the same scripts. The following table gives what an integrator of release
-1.4 must take over.
+the same scripts. Release 1.5.1 adds one delay cell in front of
+``u_quarter_1``'s ``clk`` pin in the top's ECO (section 5.2) and changes
+nothing else. The following table gives what an integrator of release 1.4
+must take over.
 
 ==============================  =================================================
-Item                            Release 1.5
+Item                            Release 1.5.1
 ==============================  =================================================
 Ports, pins, pin order          unchanged. The quarter LEF's pins, their shapes
                                 and order, and its outline equal release 1.4's
@@ -849,14 +843,16 @@ Placement                       new, both levels laid out again (runs 139 to
                                 148). The quarters' origins and orientation and
                                 the top's SRAM are where they were (section 3.1)
 Clock trees and scan chains     new; the quarter's tree is bounded to 0.10 ns
-                                of skew (section 5.2)
+                                of skew, and the top's ECO puts an
+                                ``sg13g2_buf_8`` in front of ``u_quarter_1``'s
+                                ``clk`` pin (section 5.2)
 Quarter timing views            new, from the quarter of run 143
 Quarter netlist, SPEF, GDS      new, from the quarter of run 143
-Top GDS and netlist             new, from the top of run 143 with that quarter
-                                merged
+Top GDS and netlist             new, from the top of run 143 after the ECO of
+                                run 160, with that quarter merged
 Spare lists                     new (section 13)
 Constraints                     unchanged (``constraints/``)
-Budget record                   new, run 152 (section 6.3)
+Budget record                   new, run 161 (section 6.3)
 Behaviour                       the stub lanes are empty until the stubs of the
                                 first crossing sampled after a core reset,
                                 whatever the quarters' reset offset; a frame
@@ -867,8 +863,9 @@ Behaviour                       the stub lanes are empty until the stubs of the
                                 interface section 5)
 ==============================  =================================================
 
-The views of release 1.5 are in ``handoff/`` and in the package of ``make
-handoff``.
+The quarter's views, the same in releases 1.5 and 1.5.1, are in
+``handoff/``, and the package of ``make handoff`` holds them with the
+top's files of release 1.5.1.
 
 
 13 Spare cells
@@ -877,11 +874,12 @@ handoff``.
 Both levels carry spare cells in their base layers, so that a late fix can
 be made in metal and vias alone. Release 1.3 added them to the routed
 layouts of release 1.2, and releases 1.4 and 1.5 add them with the same
-scripts to their new routed layouts (run 143 in release 1.5). They change
+scripts to their new routed layouts (run 143 in release 1.5, and the top
+again after its ECO in release 1.5.1, run 161). They change
 no function, port, pin, outline, budget or placement of an existing cell,
 and no scan chain. The sign-off of each level finds no cell of the routed
-layout removed, moved or resized (runs 150 and 151). The spares stand in groups, each
-group the same mix of cells. Every input of a spare is tied to a tie cell of
+layout removed, moved or resized (run 161). The spares stand in groups,
+each group the same mix of cells. Every input of a spare is tied to a tie cell of
 its own group, but for the spare flip-flops' clock pins, which are sinks of
 existing clock nets. A fix cuts a spare's input from its tie and joins it
 to the design in metal.
@@ -996,7 +994,7 @@ top       51          11            144.5 um
 The flip-flop ``spare_g11_ff_1`` of the top's group g11 joins a branch of
 the ``clk`` tree and sees the clock at 1.866 ns at the slow corner, 1.5 to
 1.7 ns before the top's own registers (3.356 to 3.529 ns), and the two of
-group g06, also on a branch, see it at 2.147 ns (run 151). A fix that uses
+group g06, also on a branch, see it at 2.147 ns (run 161). A fix that uses
 such a flip-flop as a register of the design moves its clock pin to a leaf
 first. No clock cell is added, moved or resized. Every spare output is left
 open, and every spare and tie is marked not to be touched in the layout
@@ -1031,13 +1029,13 @@ Each cell stands within 50 um of its group's planned place where a free
 site allows, else at the free site nearest to that place, and the check
 fails a group whose cells stand more than 60 um from the mean of their
 centres. The largest distance of a spare from its group's place is 49.2 um
-in the quarter and 48.2 um at the top (run 143). In the quarter
+in the quarter and 48.2 um at the top (runs 143 and 161). In the quarter
 ``spare_g17_ff_1`` found no free site within 50 um and stands at the free
 site nearest to its group's place.
 
-The following table gives the plan of each level (run 143,
-``plan_summary.txt``), with the register farthest from its nearest group
-(``make spare-distance``, run 152).
+The following table gives the plan of each level (``plan_summary.txt``,
+the quarter's of run 143 and the top's of run 161), with the register
+farthest from its nearest group (``make spare-distance``, run 161).
 
 ==================================  ================  ================
 Figure                              Quarter           Top
@@ -1047,7 +1045,7 @@ clock gates)
 Port groups                         6                 -
 Groups                              25                31
 Spare cells and ties                400               496
-Placed cells before the spares      29,498            23,580
+Placed cells before the spares      29,498            23,581
 (fill aside)
 Share                               1.36%             2.10%
 Farthest register from a group      139.8 um          145.2 um

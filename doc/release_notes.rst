@@ -7,6 +7,69 @@ Stub correlator: release notes
 ###############################
 
 ===================================
+Stub correlator: release 1.5.1
+===================================
+
+1 What changed and why
+======================
+
+Release 1.5's layouts failed one of the project's own steps: the clock
+report limits the spread of the four quarter placements' mean ``clk``
+arrival to 0.150 ns, and the top's tree brought ``u_quarter_1``'s ``clk``
+pin 0.16 ns before the other quarters' at the slow corner. The tree builder
+bounds the skew over all sinks of ``clk`` together, so nothing held the
+four quarter pins to one another.
+
+Release 1.5.1 adds one cell in the top's ECO on release 1.5's routed top:
+an ``sg13g2_buf_8`` in front of ``u_quarter_1``'s ``clk`` pin, at (4,502.88,
+635.04) um. ``flow/correlator/clock_plan.tcl`` chooses it on the routed
+top, with both corners loaded, the arrivals taken from the extracted wires
+and each trial cell legalized where the ECO puts it; the ECO inserts it and
+routes its two nets with the nets of the cells it resizes. Nothing else
+moves: the RTL, the constraints, the quarter's layout and views, and the
+top's placement, tree and routing before the ECO are release 1.5's.
+
+2 Figures at release
+====================
+
+The following table gives the figures that moved, against release 1.5's,
+with the run that gave each. Every other figure of release 1.5's table is
+unchanged in run 161.
+
+======================================  ==============================  ================================  ==============
+Figure                                  Release 1.5                     Release 1.5.1                     Runs
+======================================  ==============================  ================================  ==============
+Clock spread of the placements,         0.177 / 0.080 ns                0.054 / 0.076 ns (limit 0.150)    152, 161
+``clk``, slow / fast corner
+``u_quarter_1`` mean ``clk`` arrival,   3.363 / 1.586 ns                3.486 / 1.633 ns                  152, 161
+slow / fast corner
+Smallest margin to the budget           +0.032 ns                       +0.041 ns                         152, 161
+Hold margin to the budget of hit        +0.106 ns                       +0.068 ns                         152, 161
+neighbour at ``u_quarter_1``
+Worst flip-flop setup slack flat, top   +0.082 ns                       +0.106 ns                         152, 161
+Top power (workload)                    86.357 mW                       86.368 mW                         151, 161
+``make signoff``                        every step but the clock        every step passes                 156, 161
+                                        report passes
+======================================  ==============================  ================================  ==============
+
+Both whole sign-offs end in SIGNOFF PASS with 31 checks (run 161), the top's
+with setup 0.000 ns (the exit lockup latches borrowing) and hold +0.068 ns,
+the quarter's with setup +0.065 ns and hold +0.022 ns. From a clean checkout
+of ``34fa881`` with an empty ``build/``, ``make signoff`` rebuilt all four
+DEF files byte for byte and every step passed, in 44 minutes (run 162). The
+stricter antenna deck marks nothing in its 31 rules on the top's new spare
+GDS file (run 163). The design, flow and constraints of release 1.5.1 are
+those of commit ``3811d9f``; the commits after it hold the budget record and
+sign-off figures of run 161, and documents.
+
+3 Still open
+============
+
+The items of release 1.5's section 3 below, unchanged; the mapping of
+design review E2 onto the spare cells is to be made on release 1.5.1's
+layouts.
+
+===================================
 Stub correlator: release 1.5
 ===================================
 
@@ -98,13 +161,7 @@ Where a figure moved: both levels are new layouts of nearly the same
 netlists, so every slack, drop and power figure comes from another
 placement and routing. The quarter's hold at sign-off rose by 9 ps with its
 hold pass. The spare plan on the new layouts takes 25 groups in the quarter
-and 31 at the top. The top's clock tree brings ``u_quarter_1``'s ``clk``
-pin 0.16 ns before the other quarters' at the slow corner, and the clock
-report's spread of the four placements misses its own limit of 0.150 ns by
-0.027 ns; flat timing and the budget gate pass with it. Delay cells in
-front of that pin left the strip SRAM's read paths 0.31 to 0.35 ns short at
-the global route and were not kept (``runs/013_release_1_5.rst``, section
-3).
+and 31 at the top. The clock report's spread is made good in release 1.5.1.
 
 The design, flow and constraints of release 1.5 are those of commit
 ``acc48be``, and the figures come from its layouts (run 143, rebuilt byte
@@ -120,9 +177,6 @@ file (run 158). The package of ``make handoff`` holds the files of release
 3 Still open
 ============
 
-- The clock report's spread of the four placements on ``clk`` at the slow
-  corner, 0.177 ns against its own limit of 0.150 ns, so ``make signoff``
-  ends with that one step failed.
 - Design review E2: the fix was mapped onto release 1.3's spare cells
   (integration notes, section 13.4); the layouts are new, so the mapping is
   made again before the fix. Gate-level simulation with delays was not run.

@@ -186,6 +186,11 @@ Run    Level       S       Stage      WNS ns  TNS ns  Hold    Overflow  DRC  Cel
 156    both        6       release    +0.065  0       +0.022  -         0    -          -      clean 36f84d6, make signoff 38 min
 157    both        6       ci         -       -       -       -         -    -          -      clean clone 36f84d6, .ci/run 7.3 min
 158    both        6       antenna    -       -       -       -         0    -          -      strict antenna deck, 0 markers
+159    correlator  6       eco        -0.000  0       -       0 (grt)   0    -          -      clk plan buf_4: legalized far, overshoot
+160    correlator  6       eco        -0.000  0       +0.030  0 (grt)   0    23,576     0.464  buf_8 at u_quarter_1/clk: spread 0.054
+161    both        6       sign-off   0.000   0       +0.068  -         0    24,072     0.465  make signoff: every step PASS
+162    both        6       release    +0.065  0       +0.022  -         0    -          -      clean 34fa881, make signoff 44 min
+163    correlator  6       antenna    -       -       -       -         0    -          -      strict antenna deck, 0 markers
 =====  ==========  ======  =========  ======  ======  ======  ========  ===  =========  =====  ========================================
 
 Cells of a placed run count every instance but fill and taps. Run 002 had
@@ -193,7 +198,8 @@ Cells of a placed run count every instance but fill and taps. Run 002 had
 ``007_first_pass.rst``, runs 042 to 068 in ``008_closure.rst``, runs 069 to
 086 in ``009_release_1_1.rst``, runs 087 to 099 in ``010_release_1_2.rst``,
 runs 100 to 119 in ``011_release_1_3.rst``, runs 120 to 138 in
-``012_release_1_4.rst``, runs 139 to 158 in ``013_release_1_5.rst``. From run 071 on, the top's flow rows time
+``012_release_1_4.rst``, runs 139 to 158 in ``013_release_1_5.rst``, runs 159 to 164 in
+``014_release_1_5_1.rst``. From run 071 on, the top's flow rows time
 the quarters with their views held to the port budgets
 (``009_release_1_1.rst``), so their WNS is the slack against the budget. The
 WNS of an ``eco`` row is the ECO's own timing at the sign-off's slow-corner
