@@ -88,7 +88,8 @@ Run    What was run                                Outcome
        spare GDS (``make                           minutes
        spare-antenna-strict-correlator``, three
        threads)
-164    ``.ci/run`` on a clean clone                CI_PLACEHOLDER
+164    ``.ci/run`` on a clean clone of             passed in 7 minutes 24 s
+       ``ada49d6``, empty ``HOME``
 =====  ==========================================  ==========================================
 
 The plan of run 160 reads, at the pins (``build/correlator/reports/clock_plan.log``):

@@ -191,6 +191,7 @@ Run    Level       S       Stage      WNS ns  TNS ns  Hold    Overflow  DRC  Cel
 161    both        6       sign-off   0.000   0       +0.068  -         0    24,072     0.465  make signoff: every step PASS
 162    both        6       release    +0.065  0       +0.022  -         0    -          -      clean 34fa881, make signoff 44 min
 163    correlator  6       antenna    -       -       -       -         0    -          -      strict antenna deck, 0 markers
+164    both        6       ci         -       -       -       -         -    -          -      clean clone ada49d6, .ci/run 7.4 min
 =====  ==========  ======  =========  ======  ======  ======  ========  ===  =========  =====  ========================================
 
 Cells of a placed run count every instance but fill and taps. Run 002 had
